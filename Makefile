@@ -211,7 +211,7 @@ signoff-all: abstract gds top-gds
 signoff: signoff-all
 
 # the README's picture, generated from the routed top and committed with this recipe
-readme-picture: $(TOP_DIR)/final.odb
-	PICTURE_DEF=$(TOP_DIR)/final.def PICTURE_PNG=doc/images/pme_cluster.png QT_QPA_PLATFORM=offscreen \
+readme-picture: $(TOP_DIR)/eco.odb
+	PICTURE_DEF=$(TOP_DIR)/eco.def PICTURE_PNG=doc/images/pme_cluster.png QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_splash flow/common/readme_picture.tcl > $(TOP_DIR)/readme_picture.log 2>&1
 .PHONY: readme-picture

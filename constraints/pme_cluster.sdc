@@ -63,8 +63,11 @@ if {$mode eq "lanes_off"} {
   isolation_case 0
 }
 
-# drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# drivers and loads; the hand-off's timing views are written without the driver, which
+# would count into every arc
+if {![info exists no_driving_cell]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [get_ports {s_axis_tready pwr_off_ack}]
 set_load 8 [get_ports {m_axis_t* jtag_tdo}]
 set_load 4 [get_ports scan_out*]

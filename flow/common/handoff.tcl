@@ -26,7 +26,8 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 foreach lib $libs {
   read_liberty $lib
 }
-read_db $build_dir/final.odb
+# the top's last stage is its ECO on the routed database
+read_db $build_dir/[expr {$level eq "pme_cluster" ? "eco.odb" : "final.odb"}]
 
 # the views leave out the input driver, which write_timing_model would count into every arc
 set ::no_driving_cell 1

@@ -145,3 +145,55 @@ proc report_clock_latency_of_lanes {file} {
   close $out
   puts [exec cat $file]
 }
+
+# the UPF's clamps: each lane output reaches the top through one AND2 cell, which no repair
+# may resize, remove or merge, and no buffer may come between the lane's pin and it
+proc keep_clamps {} {
+  set cells 0
+  set nets 0
+  foreach inst [[block] getInsts] {
+    if {![string match {*.u_and.u_cell} [$inst getName]]} {
+      continue
+    }
+    $inst setDoNotTouch 1
+    incr cells
+    set net [[$inst findITerm A] getNet]
+    if {$net ne "NULL"} {
+      $net setDoNotTouch 1
+      incr nets
+    }
+  }
+  if {$cells == 0} {
+    error "keep_clamps: no clamp cell in the design"
+  }
+  puts "clamps: $cells cells and $nets lane output nets kept as they are"
+}
+
+# an input (clock ports apart) that port buffering passed over gets a buffer of its own
+proc buffer_missed_inputs {buffer_cell} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  foreach bterm [[block] getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getIoType] ne "INPUT" || $name in $clock_ports} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] == 0} {
+      continue
+    }
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    insert_buffer -net [$net getName] -buffer_cell $buffer_cell -buffer_name ${name}_port -net_name ${name}_port
+    puts "place: input $name had no port buffer; one inserted"
+  }
+}

@@ -8,6 +8,7 @@ load_top_corner_views
 read_db $build_dir/placed.odb
 load_constraints $sdc_file func
 layout_dont_use
+keep_clamps
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 # scan_en is left free in the flow, so that the shift paths are timed and get hold repair
 unset_case_analysis [get_ports scan_en]
@@ -78,6 +79,8 @@ repair_timing -hold -hold_margin $hold_margin
 # keep a margin here; after global routing repair_design would also buffer every net into
 # or over a lane for sharper edges, which took 10,575 buffers and left routing open
 repair_design -slew_margin 40 -cap_margin 20
+# repair can take a port buffer out again
+buffer_missed_inputs BUFx2_ASAP7_75t_R
 detailed_placement
 check_placement
 

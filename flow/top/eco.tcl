@@ -12,6 +12,7 @@ load_constraints $sdc_file func
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 layout_dont_use
+keep_clamps
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 # drivers of the pins over the slew limit on the extracted wires, each made two sizes
@@ -41,6 +42,10 @@ remove_fillers
 global_route -start_incremental
 set resized 0
 foreach name $drivers {
+  # the clamps keep the cell that the UPF names
+  if {[string match {*.u_and.u_cell} $name]} {
+    continue
+  }
   set master [get_property [get_cells $name] ref_name]
   if {![regexp {^(.*x)(\d+)(f?_ASAP7_75t_\w+)$} $master -> stem size tail]} {
     continue

@@ -14,10 +14,15 @@ global_placement -timing_driven -density $place_density
 stitch_scan_chains $scan_chain_count scan_in scan_out $scan_last_excluded
 
 estimate_parasitics -placement
+# ports first, since a port buffer behind a clamp (the lane scan outputs) leaves the clamp as it is
 buffer_ports
+buffer_missed_inputs BUFx2_ASAP7_75t_R
+keep_clamps
 repair_design
 puts "place: setup wns before timing repair [sta::format_time [sta::worst_slack_cmd max] 1] ps"
 repair_timing -setup
+# repair can take a port buffer out again
+buffer_missed_inputs BUFx2_ASAP7_75t_R
 detailed_placement
 global_connect
 check_placement

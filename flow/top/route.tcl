@@ -12,6 +12,7 @@ load_constraints $sdc_file func
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 layout_dont_use
+keep_clamps
 
 # M2 to M7; over the lanes the top's signals keep to the open M6 bands of the abstract,
 # since between the lanes' own wires elsewhere it leaves gaps that the router would take
@@ -63,6 +64,8 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 # extraction of the detailed routes reads hold up to 6 ps below the global routes' estimate
 repair_timing -hold -hold_margin [expr {$hold_margin + 10}]
+# repair can take a port buffer out again
+buffer_missed_inputs BUFx2_ASAP7_75t_R
 detailed_placement
 check_placement
 global_route -congestion_report_file $build_dir/route_congestion.rpt
