@@ -147,26 +147,31 @@ proc report_clock_latency_of_lanes {file} {
 }
 
 # the UPF's clamps: each lane output reaches the top through one AND2 cell, which no repair
-# may resize, remove or merge, and no buffer may come between the lane's pin and it
-proc keep_clamps {} {
+# may resize, remove or merge, and no buffer may come between the lane's pin and it;
+# "keep_clamps 0" frees them again for the edits that must reach them (scan stitching)
+proc keep_clamps {{keep 1}} {
   set cells 0
   set nets 0
   foreach inst [[block] getInsts] {
     if {![string match {*.u_and.u_cell} [$inst getName]]} {
       continue
     }
-    $inst setDoNotTouch 1
+    $inst setDoNotTouch $keep
     incr cells
     set net [[$inst findITerm A] getNet]
     if {$net ne "NULL"} {
-      $net setDoNotTouch 1
+      $net setDoNotTouch $keep
       incr nets
     }
   }
   if {$cells == 0} {
     error "keep_clamps: no clamp cell in the design"
   }
-  puts "clamps: $cells cells and $nets lane output nets kept as they are"
+  if {$keep} {
+    puts "clamps: $cells cells and $nets lane output nets kept as they are"
+  } else {
+    puts "clamps: $cells cells and $nets lane output nets free"
+  }
 }
 
 # an input (clock ports apart) that port buffering passed over gets a buffer of its own

@@ -8,13 +8,16 @@ load_stage $build_dir/pdn.odb $sdc_file func
 layout_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
+# timing-driven placement keeps the sizes that its own repair chose, so the clamps are kept first
+keep_clamps
 global_placement -timing_driven -density $place_density
 
 # scan: the top's own chains by location; the lane chains reach their ports through the clamps in the RTL
+# stitching and port buffering connect to the clamps' outputs, which a kept cell refuses
+keep_clamps 0
 stitch_scan_chains $scan_chain_count scan_in scan_out $scan_last_excluded
 
 estimate_parasitics -placement
-# ports first, since a port buffer behind a clamp (the lane scan outputs) leaves the clamp as it is
 buffer_ports
 buffer_missed_inputs BUFx2_ASAP7_75t_R
 keep_clamps
