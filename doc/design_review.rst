@@ -70,7 +70,8 @@ runs are named by the titles of their records in ``runs/``.
        scanned, an six-entry write FIFO lets reads through during a burst,
        and the bounds for 1,500-byte and jumbo packets are stated in the
        specification.
-     - ``workload``, ``large`` (large and jumbo figures)
+     - ``workload``, ``large`` (large and jumbo figures, and reads of a
+       short packet that pass a long packet's write burst)
    * - DR-07
      - With four contexts holding tuples every cycle has an eligible context,
        so a configuration access waits forever.

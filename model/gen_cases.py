@@ -29,6 +29,7 @@ BACK_PRESSURE = 0x07
 HOLD_EGRESS = 0x08
 MEASURE = 0x09
 ISOLATION_VIOLATION = 0x0A
+PAIRED_ENDS = 0x0B
 
 FIGURES = {"peak_bytes_per_cycle": 0, "retry_bytes_per_cycle": 1, "large_bytes_per_cycle": 2,
            "jumbo_bytes_per_cycle": 3, "dense_records_per_cycle": 4, "midtuple_bytes_per_cycle": 5}
@@ -491,21 +492,27 @@ def align_packets(rng):
     return packets
 
 
-def decoys(case, tables, rng, root):
+# (bank, valid, care mask, slot or None for the first free one)
+LANE_DECOYS = ((0, 0, 0b1111, None), (1, 0, 0b1111, None), (0, 1, 0, None), (1, 1, 0, None))
+CLUSTER_DECOYS = ((0, 0, 0b1111, 0), (0, 0, 0b1111, 1), (1, 0, 0b1111, 0), (1, 0, 0b1111, 1),
+                  (0, 1, 0, None), (1, 1, 0, None))
+
+
+def decoys(case, tables, rng, root, kinds):
     # slots that must never hit, written into free slots of buckets that root probes
-    # of filler tuples read: one not valid in each bank, and one with no care bit;
-    # each carries a full tag of its tuple and an end vector, so a hit would report
+    # of filler tuples read: ones not valid, and ones with no care bit; each carries a
+    # full tag of its tuple and an end vector, so a hit would report
     words = tables.bucket_words()
     row = next(number for number, ids in enumerate(tables.rows) if ids[3] is not None)
     commands = []
     tuples = []
-    for bank, valid, care in ((0, 0, 0b1111), (1, 0, 0b1111), (0, 1, 0), (1, 1, 0)):
+    for bank, valid, care, wanted in kinds:
         mask = tables.byte_mask(bank, True, root >> 9)
         while True:
             text = filler(rng, 4)
             bucket = tables.hash(bank, root, text, mask)
             word = words.get((bank, bucket), 0)
-            free = [slot for slot in range(2) if not word >> 64 * slot & (1 << 64) - 1]
+            free = [slot for slot in range(2) if not word >> 64 * slot & (1 << 64) - 1 and wanted in (None, slot)]
             if free:
                 break
         slot = (valid << 63 | 1 << 62 | (root >> 9) << 60 | int.from_bytes(text, "little") << 28 | care << 24
@@ -539,7 +546,9 @@ def align_case(name, lane_mode):
                                  "slots that must not hit")
     case.traffic(case.load(tables), density=False)
     case.traffic(align_packets(rng))
-    commands, tuples = decoys(case, tables, rng, tables.roots[ALIGN_GROUP])
+    # the cluster case puts an invalid slot at both positions of a bucket in each bank
+    kinds = LANE_DECOYS if lane_mode else CLUSTER_DECOYS
+    commands, tuples = decoys(case, tables, rng, tables.roots[ALIGN_GROUP], kinds)
     case.traffic([config(commands)])
     case.traffic(decoy_packets(rng, tuples, range(1, 7)))
     return case, rules, tables
@@ -927,6 +936,15 @@ def case_power():
     ]))
     off.insert(7, config([command(ops.OP_INSPECT, 0, 0, 0, 0), command(ops.OP_STATUS_READ, 0, 0xB008, 0, 0)]))
     case.traffic(off)
+
+    # refused reads of all four lanes among uninspected packet ends, with egress taking
+    # one beat in eight: the report buffers fill, and each READ waits behind ends
+    case.control(BACK_PRESSURE, 8 << 12 | 7)
+    refused = []
+    for number in range(60):
+        refused += [payload(0x8200 + flow, 1, bytes([0x80 + flow])) for flow in range(8)]
+        refused.append(config([command(ops.OP_BANK_READ, 0xF, 0xB100 + number, 0x010, 0)]))
+    case.traffic(refused)
     case.control(POWER_ON)
 
     # right after pwr_off_ack falls, lane commands wait for the lanes' ready and are
@@ -1087,17 +1105,48 @@ def case_flows():
 
 def case_large():
     # 16 flows spread over groups 1 to 3, three 1,500-byte packets each, 72,000 bytes
-    # with one match per 507 bytes; then one 5,000-byte packet
+    # with one match per 507 bytes; then one 5,000-byte packet; then a short packet
+    # next to a long one in every context
     rules, tables = workload_rules(False)
     rng = random.Random(121)
     flows = even_flows(rng, 16, [1, 2, 3])
-    case = Case("large", False, "1,500-byte packets over 16 flows of equal bytes, then one 5,000-byte packet")
+    case = Case("large", False, "1,500-byte packets over 16 flows of equal bytes, then one 5,000-byte packet, "
+                                "then short packets beside long ones in every context")
     case.traffic(case.load(tables), density=False)
     case.control(MEASURE, FIGURES["large_bytes_per_cycle"])
     case.traffic(fair_packets(rng, rules, fair_schedule(rng, flows, 72000, 1500, 1500)))
     case.control(MEASURE, FIGURES["jumbo_bytes_per_cycle"])
     case.traffic(fair_packets(rng, rules, [(flows[0][0], flows[0][1], 5000)]))
+    short_beside_long(case, rng, flows)
     return case, rules, tables
+
+
+def short_beside_long(case, rng, flows):
+    # a 64-byte packet and then a 3,600-byte packet of another flow in the same lane;
+    # while the long packet streams into the lane's buffer, the short one's rows are
+    # read ahead of the writes whenever its context has none left, so its PKT_END
+    # leaves before the long packet's last beat is taken; more flows fill the free
+    # contexts, and each context in turn holds the short packet
+    extra = [(0x7700 + number, flows[number % len(flows)][1]) for number in range(4 * CONTEXTS - len(flows))]
+    groups = dict(flows + extra)
+    # a flow that kept bytes would need a row beyond the one it holds for its next
+    # tuple, so a filler packet first brings the kept bytes to a whole tuple
+    kept = {flow: len(binding.context.kept) for flow, binding in case.model.flows.items()}
+    packets = [payload(flow, group, filler(rng, 16), idle=20) for flow, group in extra]
+    packets += [payload(flow, groups[flow], filler(rng, 4 - count)) for flow, count in sorted(kept.items()) if count]
+    case.traffic(packets)
+    where = {(binding.lane, binding.index): flow for flow, binding in case.model.flows.items()}
+    if len(where) != 4 * CONTEXTS or any(binding.context.kept for binding in case.model.flows.values()):
+        raise ValueError(f"{case.name}: not every context is bound with a whole tuple before the short packets")
+    for index in range(CONTEXTS):
+        case.control(PAIRED_ENDS)
+        packets = []
+        for lane in range(4):
+            short = where[lane, index]
+            long = where[lane, (index + 1) % CONTEXTS]
+            packets.append(payload(short, groups[short], filler(rng, 64)))
+            packets.append(payload(long, groups[long], filler(rng, 3600)))
+        case.traffic(packets)
 
 
 def case_iso_violation():

@@ -116,6 +116,14 @@ module pme_cluster_tb;
   int iso_violations;
   bit violation_expected;
 
+  // paired phase: each even packet's PKT_END must leave before the last beat of the
+  // packet after it is taken
+  bit paired;
+  int pair_packet;
+  logic [15:0] pair_flow;
+  bit pair_watch;
+  bit pair_ended;
+
   // egress and power control
   int egress_mode;
   int pattern_low;
@@ -169,6 +177,11 @@ module pme_cluster_tb;
     logic [16:0] above;
     above = {1'b0, keep} + 17'd1;
     return ({1'b0, keep} & above) == 17'd0;
+  endfunction
+
+  function automatic void note_pair_end(input logic [63:0] record);
+    if (pair_watch && record[63:60] == REC_PKT_END && record[59:44] == pair_flow)
+      pair_ended = 1'b1;
   endfunction
 
   task automatic take_egress_beat();
@@ -279,8 +292,11 @@ module pme_cluster_tb;
         check.take_read(m_axis_tdata[63:0], m_axis_tdata[127:64], cycle);
       end else begin
         check.take_record(m_axis_tdata[63:0], cycle);
-        if (m_axis_tkeep == 16'hffff)
+        note_pair_end(m_axis_tdata[63:0]);
+        if (m_axis_tkeep == 16'hffff) begin
           check.take_record(m_axis_tdata[127:64], cycle);
+          note_pair_end(m_axis_tdata[127:64]);
+        end
       end
     end
     if (m_axis_tvalid)
@@ -597,16 +613,37 @@ module pme_cluster_tb;
     tap_run(TAP_AFTER_RESET);
   endtask
 
+  task automatic take_pair_beat(input logic [191:0] beat);
+    if (beat[144 + TUSER_FIRST_BIT]) begin
+      pair_packet++;
+      if (pair_packet % 2 == 0) begin
+        pair_flow = beat[159:144];
+        pair_ended = 1'b0;
+        pair_watch = 1'b1;
+      end
+    end
+    if (beat[168] && pair_packet % 2 == 1) begin
+      if (!pair_ended)
+        fail($sformatf("PKT_END of flow %04h had not left when the last beat of flow %04h's packet was taken",
+                       pair_flow, beat[159:144]));
+      pair_watch = 1'b0;
+    end
+  endtask
+
   task automatic drive_beats(input int action, input int at_beat);
     int index;
     longint count_before;
     index = 0;
+    pair_packet = -1;
+    pair_watch = 1'b0;
     while (index < beat_count) begin
       s_axis_tvalid = 1'b0;
       wait_cycles(int'(beats[index][191:176]));
       count_before = in_count;
       present(beats[index]);
       await_accept(count_before);
+      if (paired)
+        take_pair_beat(beats[index]);
       if (index == at_beat && action == 4) begin
         pwr_off_req = 1'b1;
         $display("pwr_off_req rises at cycle %0d", cycle);
@@ -682,6 +719,9 @@ module pme_cluster_tb;
     egress_mode = 0;
     hold_after = -1;
     hold_release = -1;
+    if (paired)
+      $display("%s: each pair's first PKT_END left before the second packet's last beat", phase_label);
+    paired = 1'b0;
 
     if (measure >= 0) begin
       if (first_beat_cycle < 0 || check.last_end_cycle <= first_beat_cycle)
@@ -769,6 +809,11 @@ module pme_cluster_tb;
     ack_previous = 1'b0;
     iso_violations = 0;
     violation_expected = 1'b0;
+    paired = 1'b0;
+    pair_packet = -1;
+    pair_flow = '0;
+    pair_watch = 1'b0;
+    pair_ended = 1'b0;
     egress_mode = 0;
     pattern_low = 0;
     pattern_period = 1;
@@ -868,6 +913,7 @@ module pme_cluster_tb;
           if (measure > 5)
             fail("unknown figure");
         end
+        8'h0b: paired = 1'b1;
         default: fail($sformatf("unknown action %02h", action));
       endcase
     end
