@@ -46,3 +46,16 @@ Lines from the report::
 Not judged by this run: flat timing with the top (the project's flat-timing
 check), the macros' timing (typical views only, derated by 10%), and the DRC
 deck on the 168 windows that the run did not draw.
+
+Second whole run
+----------------
+
+The lane was rebuilt from a clean build folder at commit ``52bcf2a`` and the whole run
+repeated with ``--record``. The layout matched the first one (setup +84.5 ps, hold
++10.2 ps, 4,253 um2 of cells), every figure written to ``runs/signoff.csv`` equalled the
+earlier row, and the verdict was the same::
+
+  PASS  mutants      2 of 2 items passed, 2101 s
+  PASS  drc          3 of 3 items passed, 1945 s
+          note: the deck ran on 42 of the die's 210 windows; --seed draws others
+  SIGNOFF PASS pme_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record

@@ -14,3 +14,5 @@ top_route_6,pme_cluster,routed,63.9,0.0,0.0,13.9,0,0,8576.0,86.80,top_route_6.rs
 top_eco_6_signoff,pme_cluster,routed,113.9,0.0,0.0,11.8,0,0,8576.9,86.80,top_route_6.rst
 top_route_6b,pme_cluster,routed,45.7,0.0,0.0,13.6,0,0,8604.4,86.82,top_route_6.rst
 top_eco_6b_signoff,pme_cluster,routed,59.7,0.0,0.0,11.4,0,0,8604.4,86.82,top_route_6.rst
+top_place_7,pme_cluster,placed,100.3,0.0,0.0,18.0,,,,86.34,top_route_7.rst
+top_route_7,pme_cluster,routed,111.9,0.0,0.0,16.3,0,0,8529.4,86.75,top_route_7.rst
