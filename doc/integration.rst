@@ -69,7 +69,8 @@ timing it verifies.
      - until the packet in progress and every packet already in the lanes
        have been scanned and their records have left (see below)
    * - ``pwr_off_req`` falling to ``pwr_off_ack`` falling
-     - at least 16 + 272 = 288 cycles, 320 ns, of lane reset and macro clear
+     - 291 cycles (323 ns): 16 + 272 cycles of lane reset and macro clear, and
+       the port register, the off state and the acknowledge register
    * - ``pwr_off_ack`` falling to ``pwr_iso_en`` falling
      - any time, two cycles in the testbench
    * - ``pwr_off_ack`` rising to ``pwr_iso_en`` rising
@@ -89,7 +90,7 @@ resumes with every packet answered uninspected.
 
 ``pwr_off_ack`` is high in reset. When ``rst_n`` is released with
 ``pwr_off_req`` low, the block runs the power-up steps by itself, and
-``pwr_off_ack`` falls about 288 cycles later. ``pwr_iso_en`` must be high
+``pwr_off_ack`` falls 292 cycles later (the specification, Latency). ``pwr_iso_en`` must be high
 until then.
 
 If several clusters share one ``VDD_LANE`` regulator, the controller must see

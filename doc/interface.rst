@@ -497,6 +497,11 @@ The lanes share ``VDD_LANE``. The top stays on ``VDD``.
 ``pwr_off_ack`` is high in reset. The release of ``rst_n`` runs steps 5 and 6 when
 ``pwr_off_req`` is low.
 
+The exact cycles from the release of ``rst_n`` to ``s_axis_tready`` and to the
+fall of ``pwr_off_ack``, from the fall of ``pwr_off_req`` to the fall of
+``pwr_off_ack``, and from a packet's last beat to its records or READ on an idle
+cluster are given in the specification, Latency.
+
 Resets
 ------
 

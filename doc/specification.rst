@@ -806,6 +806,64 @@ cluster and 3.22 in one lane. The cluster's figure is above the bound of 6
 bytes a cycle that egress sets for a sustained run, because the report
 buffers take up records during the window.
 
+Latency
+-------
+
+The latencies at the ports are fixed while nothing else is in flight. They
+are counted in rising edges of ``clk_core``. A beat taken at an edge, or an
+input that changes after an edge, sets edge 0, and the figure is the number
+of the first later edge at which the output is seen at its new value. The
+figures were measured on the RTL in the simulator, and the testbench checks
+each of them exactly. It checks the reset and power-up figures wherever a case
+releases ``rst_n`` or drops ``pwr_off_req``, and the record and READ figures
+in every lane in the ``collide`` case.
+
+.. list-table:: Port latencies
+   :header-rows: 1
+
+   * - from
+     - to
+     - cycles
+   * - last beat of a payload packet of n bytes taken on ``s_axis``
+     - its first record valid on ``m_axis``
+     - 26 + 4s for s = ceil(n / 4) steps, at least one: 30 for 0 to 4 bytes,
+       34 for 5 to 8, 38 for 9 to 12, 42 for 13 to 16
+   * - the same
+     - its PKT_END valid on ``m_axis``
+     - as above, or one more when the last step reports a MATCH, which then
+       leaves first
+   * - last beat of a configuration packet of one lane read taken
+     - READ valid on ``m_axis``
+     - 20 for BANK_READ, 23 for PATTERN_READ, 18 for HASH_READ and HMASK_READ
+   * - last beat of a configuration packet of one top read taken
+     - READ valid on ``m_axis``
+     - 12 for GROUP_READ and STATUS_READ
+   * - release of ``rst_n``, ``pwr_off_req`` low
+     - ``s_axis_tready`` high
+     - 4
+   * - release of ``rst_n``, ``pwr_off_req`` low
+     - ``pwr_off_ack`` low
+     - 292
+   * - ``pwr_off_req`` falling, lanes off
+     - ``pwr_off_ack`` low
+     - 291
+
+The record and READ figures need an idle cluster: no packet, command or
+record in flight, ``m_axis_tready`` high, the lanes on and the inspect enable
+set. A payload packet must be a single beat (at most 16 bytes) of a flow that
+is already bound, and its context must hold the root state with no kept
+bytes. Every step but the last must miss, so that the scan stays at the root
+and never retries. This holds when the packet's bytes begin no pattern,
+except for a four-byte pattern in its last tuple, which gives one MATCH. A
+configuration packet must hold one command. The figures are the same in
+every lane and every context. Outside these conditions the latency depends
+on the traffic and on the table contents.
+
+The two acknowledge figures are the 16 + 272 cycles of the sequencer's reset
+and clear states, plus the reset synchronizer's two stages or the port
+register of ``pwr_off_req``, one cycle in the off state, and the edge at
+which the acknowledge register is seen.
+
 Power domains and sequencing
 ----------------------------
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import copy
 import os
 import random
 import sys
@@ -7,6 +8,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from cluster import CONTEXTS, Cluster, command
 from compiler import CapacityError, Tables, Trie, check_limits, compile_lane, group_entries, summary
+from lane import scan
 import cluster as ops
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -30,6 +32,7 @@ HOLD_EGRESS = 0x08
 MEASURE = 0x09
 ISOLATION_VIOLATION = 0x0A
 PAIRED_ENDS = 0x0B
+LATENCY = 0x0C
 
 FIGURES = {"peak_bytes_per_cycle": 0, "retry_bytes_per_cycle": 1, "large_bytes_per_cycle": 2,
            "jumbo_bytes_per_cycle": 3, "dense_records_per_cycle": 4, "midtuple_bytes_per_cycle": 5}
@@ -170,6 +173,35 @@ class Case:
             line = "// match density: configuration only"
         self.files.append((number, beats, records, line))
         return records
+
+    def latency(self, packets):
+        # the testbench sends these one at a time to the idle cluster and times their first
+        # records; its figures need one-beat packets, and payload whose steps stay at the
+        # root until the last one, which may report one MATCH
+        model = copy.deepcopy(self.model)
+        for packet in packets:
+            beats = list(beats_of(packet))
+            if len(beats) != 1:
+                raise ValueError(f"{self.name}: a latency packet has {len(beats)} beats")
+            _, last, user, keep, data = beats[0]
+            if packet[0] == "config":
+                model.beat(data, keep, last, user)
+                continue
+            flow, size = packet[1], len(packet[3])
+            binding = model.flows.get(flow)
+            if binding is None or binding.context.state != binding.context.root or binding.context.kept:
+                raise ValueError(f"{self.name}: flow {flow:04x} is not bound at its root before a latency packet")
+            before_last = copy.deepcopy(binding.context)
+            scan(model.tables[binding.lane], before_last, packet[3][:4 * max(0, (size - 1) // 4)])
+            # a hit leaves the root for good, so the next step retries unless it hits too
+            if before_last.state != before_last.root or before_last.retries != binding.context.retries:
+                raise ValueError(f"{self.name}: a latency packet of flow {flow:04x} leaves the root before its last step")
+            records = [record for record, _ in model.beat(data, keep, last, user)]
+            if sum(record >> 60 == 1 for record in records) > 1 or not records[-1] >> 27 & 1:
+                raise ValueError(f"{self.name}: a latency packet of flow {flow:04x} has two MATCH or is not inspected")
+        self.control(LATENCY)
+        self.cycles += 80 * len(packets)
+        return self.traffic(packets)
 
     def check_after_power_up(self, index):
         # the model holds the lanes off until the end of a reset phase, which is exact
@@ -662,11 +694,39 @@ def collide_rules():
     raise CapacityError("no seed gives the collisions")
 
 
+def latency_packets(case, rules, tables, group, flows):
+    # flows bound one to each of the first two contexts of every lane by a packet of whole
+    # filler tuples; then one-beat packets of every length, a four-byte pattern in the
+    # last tuple, and one read of each table kind in every lane and in the top
+    rng = random.Random(63)
+    case.traffic([payload(flow, group, filler(rng, 16)) for flow in flows])
+    if [(case.model.flows[flow].lane, case.model.flows[flow].index) for flow in flows] != \
+            [(number % 4, number // 4) for number in range(8)]:
+        raise ValueError(f"{case.name}: the latency flows are not bound one to a context in lane order")
+    text = next(text for text, _ in rules[group] if len(text) == 4)
+    bank, bucket = min(tables.bucket_words())
+    packets = [payload(flow, group, filler(rng, 16)) for flow in flows[:4]]
+    packets += [payload(flow, group, filler(rng, size)) for flow, size in zip(flows[4:], (4, 8, 12, 0))]
+    packets += [payload(flow, group, filler(rng, size)) for flow, size in zip(flows[4:], (1, 6, 11, 14))]
+    packets += [payload(flow, group, filler(rng, 12) + text) for flow in flows[:4]]
+    for lane in range(4):
+        packets += [config([command(ops.OP_BANK_READ, 1 << lane, 0x0E00 + lane, bank << 9 | bucket, 0)]),
+                    config([command(ops.OP_PATTERN_READ, 1 << lane, 0x0E10 + lane, 0, 0)]),
+                    config([command(ops.OP_HASH_READ, 1 << lane, 0x0E20 + lane, 0, 0)]),
+                    config([command(ops.OP_HMASK_READ, 1 << lane, 0x0E30 + lane, 0, 0)])]
+    packets += [config([command(ops.OP_GROUP_READ, 0, 0x0E40, group, 0)]),
+                config([command(ops.OP_STATUS_READ, 0, 0x0E41, 0, 0)])]
+    case.latency(packets)
+
+
 def collide_case(name, lane_mode):
     rules, tables, shared = collide_rules()
     rng = random.Random(62)
-    case = Case(name, lane_mode, "a root and an ordinary state in one bucket and class, and 'select', 'delete', 'exec'")
+    note = "a root and an ordinary state in one bucket and class, and 'select', 'delete', 'exec'"
+    case = Case(name, lane_mode, note if lane_mode else "port latencies in every lane, then " + note)
     case.traffic(case.load(tables), density=False)
+    if not lane_mode:
+        latency_packets(case, rules, tables, COLLIDE_GROUP, [0x0B00 + number for number in range(8)])
     commands = [command(ops.OP_BANK_READ, case.lanes, 0x0C00 + n, slot << 10 | bucket, 0)
                 for n, (bucket, slot) in enumerate((b, s) for b in shared for s in (0, 1))]
     traffic = [config(commands)]

@@ -19,6 +19,19 @@ module pme_cluster_tb;
   // the TAP samples the status word through a handshake, so a read reflects a state that
   // has held for about eight tck cycles
   localparam int STATUS_SETTLE = 150;
+  // port latencies, in clk_core cycles
+  localparam int READY_AFTER_RESET = 4;
+  localparam int ACK_AFTER_RESET = 292;
+  localparam int ACK_AFTER_POWER_ON = 291;
+  // first record of a one-beat packet whose steps start at the root and never retry
+  localparam int RECORD_LATENCY = 26;
+  localparam int STEP_CYCLES = 4;
+  localparam int BANK_READ_LATENCY = 20;
+  localparam int PATTERN_READ_LATENCY = 23;
+  localparam int REGISTER_READ_LATENCY = 18;
+  localparam int TOP_READ_LATENCY = 12;
+  // a latency packet is sent only after egress has been idle this long
+  localparam int LATENCY_SETTLE = 32;
   localparam logic [191:0] BEAT_END = '1;
   localparam logic [31:0] PLAN_END = '1;
 
@@ -116,6 +129,26 @@ module pme_cluster_tb;
   int iso_violations;
   bit violation_expected;
 
+  // first ready and acknowledge after rst_n, and the acknowledge after a power-on
+  bit ready_watch;
+  bit ack_watch;
+  longint power_on_cycle;
+  bit power_on_watch;
+
+  // latency phase: each packet is sent to an idle cluster and its first records timed
+  bit latency_phase;
+  bit latency_waiting;
+  bit latency_command;
+  bit latency_matched;
+  logic [15:0] in_flow;
+  int in_bytes;
+  logic [15:0] latency_flow;
+  int latency_bytes;
+  longint latency_taken;
+  int latency_ends;
+  int latency_matches;
+  int latency_reads;
+
   // paired phase: each even packet's PKT_END must leave before the last beat of the
   // packet after it is taken
   bit paired;
@@ -209,6 +242,56 @@ module pme_cluster_tb;
       fail($sformatf("egress tlast %b on beat %032h keep %04h", m_axis_tlast, m_axis_tdata, m_axis_tkeep));
   endtask
 
+  task automatic check_latency(input string what, input longint measured, input int expected);
+    $display("%s: %s %0d cycles", phase_label, what, measured);
+    if (measured != longint'(expected))
+      fail($sformatf("%s after %0d cycles, expected exactly %0d", what, measured, expected));
+  endtask
+
+  function automatic int read_latency(input logic [63:0] header);
+    if (header[55:52] == 4'hf)
+      return TOP_READ_LATENCY;
+    case (header[59:56])
+      OP_BANK_READ: return BANK_READ_LATENCY;
+      OP_PATTERN_READ: return PATTERN_READ_LATENCY;
+      default: return REGISTER_READ_LATENCY;
+    endcase
+  endfunction
+
+  // the first MATCH and the PKT_END of the packet timed, or its first READ; a MATCH of
+  // the last step leaves first and its PKT_END one cycle later
+  task automatic time_egress_beat();
+    logic [63:0] record;
+    int first;
+    if (latency_command) begin
+      if (m_axis_tdata[63:60] == REC_READ) begin
+        check_latency($sformatf("READ of opcode %0h lane %0h after the last beat", m_axis_tdata[59:56], m_axis_tdata[55:52]),
+                      cycle - latency_taken, read_latency(m_axis_tdata[63:0]));
+        latency_reads++;
+        latency_waiting = 1'b0;
+      end
+      return;
+    end
+    first = RECORD_LATENCY + STEP_CYCLES * (latency_bytes == 0 ? 1 : (latency_bytes + 3) / 4);
+    for (int half = 0; half < 2 && latency_waiting; half++) begin
+      record = half == 0 ? m_axis_tdata[63:0] : m_axis_tdata[127:64];
+      if ((half == 0 || m_axis_tkeep == 16'hffff) && record[59:44] == latency_flow) begin
+        if (record[63:60] == REC_MATCH && !latency_matched) begin
+          check_latency($sformatf("flow %04h MATCH after the last beat of %0d bytes", latency_flow, latency_bytes),
+                        cycle - latency_taken, first);
+          latency_matches++;
+          latency_matched = 1'b1;
+        end
+        if (record[63:60] == REC_PKT_END) begin
+          check_latency($sformatf("flow %04h PKT_END after the last beat of %0d bytes", latency_flow, latency_bytes),
+                        cycle - latency_taken, first + int'(latency_matched));
+          latency_ends++;
+          latency_waiting = 1'b0;
+        end
+      end
+    end
+  endtask
+
   always @(posedge clk_core) if (running) begin
     cycle++;
     if (cycle > WATCHDOG_CYCLES)
@@ -227,6 +310,25 @@ module pme_cluster_tb;
         fail($sformatf("m_axis_tvalid is %b while rst_n is low", m_axis_tvalid));
       if (pwr_off_ack !== 1'b1)
         fail($sformatf("pwr_off_ack is %b while rst_n is low", pwr_off_ack));
+    end
+
+    // first ready and acknowledge after the release of rst_n
+    if (rst_n && ready_watch && s_axis_tready === 1'b1) begin
+      check_latency("s_axis_tready high after the release of rst_n", cycle - reset_release_cycle, READY_AFTER_RESET);
+      ready_watch = 1'b0;
+    end
+    if (rst_n && ack_watch && pwr_off_ack === 1'b0) begin
+      check_latency("pwr_off_ack low after the release of rst_n", cycle - reset_release_cycle, ACK_AFTER_RESET);
+      ack_watch = 1'b0;
+    end
+    if (rst_n && power_on_watch && pwr_off_ack === 1'b0) begin
+      check_latency("pwr_off_ack low after pwr_off_req fell", cycle - power_on_cycle, ACK_AFTER_POWER_ON);
+      power_on_watch = 1'b0;
+    end
+    if (!rst_n) begin
+      ready_watch = 1'b0;
+      ack_watch = 1'b0;
+      power_on_watch = 1'b0;
     end
 
     // known controls after reset
@@ -263,7 +365,18 @@ module pme_cluster_tb;
       end
       if (s_axis_tuser[TUSER_FIRST_BIT]) begin
         in_config = s_axis_tuser[TUSER_CONFIG_BIT];
+        in_flow = s_axis_tuser[15:0];
+        in_bytes = 0;
         in_discard = 1'b0;
+      end
+      in_bytes += $countones(s_axis_tkeep);
+      if (latency_phase && s_axis_tlast && rst_n) begin
+        latency_taken = cycle;
+        latency_flow = in_flow;
+        latency_bytes = in_bytes;
+        latency_command = in_config;
+        latency_matched = 1'b0;
+        latency_waiting = 1'b1;
       end
       if (!in_discard && in_config && s_axis_tkeep == 16'hffff && s_axis_tdata[127:124] == OP_INSPECT)
         inspect_expected = s_axis_tdata[0];
@@ -281,8 +394,11 @@ module pme_cluster_tb;
     if (out_stalled && rst_n && (m_axis_tvalid !== 1'b1 || {m_axis_tlast, m_axis_tkeep, m_axis_tdata} !== out_held))
       fail($sformatf("egress beat changed while valid and not ready: held %h now valid %b %h", out_held, m_axis_tvalid,
                      {m_axis_tlast, m_axis_tkeep, m_axis_tdata}));
-    if (m_axis_tvalid === 1'b1 && rst_n && settled)
+    if (m_axis_tvalid === 1'b1 && rst_n && settled) begin
       take_egress_beat();
+      if (latency_waiting)
+        time_egress_beat();
+    end
     out_stalled = m_axis_tvalid && !m_axis_tready && rst_n && settled;
     out_held = {m_axis_tlast, m_axis_tkeep, m_axis_tdata};
     if (m_axis_tvalid && m_axis_tready && rst_n && settled) begin
@@ -610,6 +726,8 @@ module pme_cluster_tb;
     wait_cycles(CORE_RESET_PULSE - 1);
     rst_n = 1'b1;
     reset_release_cycle = cycle;
+    ready_watch = 1'b1;
+    ack_watch = 1'b1;
     tap_run(TAP_AFTER_RESET);
   endtask
 
@@ -638,6 +756,11 @@ module pme_cluster_tb;
     pair_watch = 1'b0;
     while (index < beat_count) begin
       s_axis_tvalid = 1'b0;
+      while (latency_phase && beats[index][144 + TUSER_FIRST_BIT] && (latency_waiting || egress_idle < LATENCY_SETTLE)) begin
+        @(negedge clk_core);
+        if (cycle - last_progress > STALL_CYCLES)
+          fail("a latency packet brought no record");
+      end
       wait_cycles(int'(beats[index][191:176]));
       count_before = in_count;
       present(beats[index]);
@@ -684,7 +807,7 @@ module pme_cluster_tb;
     load_beats(number);
     check.load(action == 5 ? "" : case_file($sformatf("p%0d.exp.hex", number)), action != 5, phase_label);
     quiet = quiet_payload();
-    if (action == 1 && measure < 0 && egress_mode == 0 && quiet) begin
+    if (action == 1 && measure < 0 && egress_mode == 0 && quiet && !latency_phase) begin
       $display("%s: egress stalls %0d of every %0d cycles", phase_label, STALL_LOW, STALL_PERIOD);
       egress_mode = 1;
       pattern_low = STALL_LOW;
@@ -692,6 +815,9 @@ module pme_cluster_tb;
       pattern_count = 0;
     end
     check.measure_clear();
+    latency_ends = 0;
+    latency_matches = 0;
+    latency_reads = 0;
     first_beat_cycle = -1;
     started = cycle;
     if (action == 6) begin
@@ -722,6 +848,13 @@ module pme_cluster_tb;
     if (paired)
       $display("%s: each pair's first PKT_END left before the second packet's last beat", phase_label);
     paired = 1'b0;
+    if (latency_phase) begin
+      if (latency_waiting || latency_ends + latency_reads == 0)
+        fail("latency phase has a packet without its record, or no packet");
+      $display("%s: %0d PKT_END, %0d MATCH and %0d READ latencies exact", phase_label, latency_ends, latency_matches,
+               latency_reads);
+    end
+    latency_phase = 1'b0;
 
     if (measure >= 0) begin
       if (first_beat_cycle < 0 || check.last_end_cycle <= first_beat_cycle)
@@ -763,7 +896,10 @@ module pme_cluster_tb;
   task automatic power_on(input bit early_isolation);
     tap_run(TAP_SELECT);
     tap_wait();
+    @(negedge clk_core);
     pwr_off_req = 1'b0;
+    power_on_cycle = cycle;
+    power_on_watch = 1'b1;
     tap_run(TAP_EARLY);
     if (early_isolation) begin
       wait_cycles(1);
@@ -810,6 +946,22 @@ module pme_cluster_tb;
     iso_violations = 0;
     violation_expected = 1'b0;
     paired = 1'b0;
+    ready_watch = 1'b0;
+    ack_watch = 1'b0;
+    power_on_cycle = 0;
+    power_on_watch = 1'b0;
+    latency_phase = 1'b0;
+    latency_waiting = 1'b0;
+    latency_command = 1'b0;
+    latency_matched = 1'b0;
+    in_flow = '0;
+    in_bytes = 0;
+    latency_flow = '0;
+    latency_bytes = 0;
+    latency_taken = 0;
+    latency_ends = 0;
+    latency_matches = 0;
+    latency_reads = 0;
     pair_packet = -1;
     pair_flow = '0;
     pair_watch = 1'b0;
@@ -868,6 +1020,8 @@ module pme_cluster_tb;
     wait_cycles(RESET_CYCLES);
     rst_n = 1'b1;
     reset_release_cycle = cycle;
+    ready_watch = 1'b1;
+    ack_watch = 1'b1;
     wait_cycles(STATUS_SETTLE / 2);
     tap_run(TAP_EARLY);
     wait_ack(1'b0, POWER_UP_LIMIT, "fall after reset");
@@ -914,6 +1068,7 @@ module pme_cluster_tb;
             fail("unknown figure");
         end
         8'h0b: paired = 1'b1;
+        8'h0c: latency_phase = 1'b1;
         default: fail($sformatf("unknown action %02h", action));
       endcase
     end
