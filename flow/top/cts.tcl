@@ -32,13 +32,16 @@ foreach inst [[block] getInsts] {
 # timing view, so a lane's registers are clocked with the top's
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew
 
-# each SRAM on the nearest leaf buffer of the register tree
+# each SRAM on a leaf buffer of its own, placed at its clock pin and fed like the nearest
+# leaf of the register tree; an SRAM's clock pin takes about 23 fF, which on a shared leaf
+# took that leaf's register pins to 81 ps of clock slew at the typical corner
 set leaves {}
 foreach inst [[block] getInsts] {
   if {[string match clkbuf_leaf_*_clk_core [$inst getName]]} {
     lappend leaves $inst
   }
 }
+set sram_leaf 0
 foreach pin $sram_clocks {
   set box [[$pin getInst] getBBox]
   set best {}
@@ -52,8 +55,18 @@ foreach pin $sram_clocks {
       set best $leaf
     }
   }
-  $pin connect [[$best findITerm Y] getNet]
-  puts [format "cts: %s on %s, %.1f um away" [[$pin getInst] getName] [$best getName] [microns $distance]]
+  set buffer [odb::dbInst_create [block] [$best getMaster] clkbuf_sram_${sram_leaf}_clk_core]
+  set net [odb::dbNet_create [block] clknet_sram_${sram_leaf}_clk_core]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  set pin_box [$pin getBBox]
+  $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s on %s, beside %s, %.1f um away" [[$pin getInst] getName] [$buffer getName] [$best getName] \
+    [microns $distance]]
+  incr sram_leaf
 }
 
 # a clock port that still drives its registers straight gets a buffer of its own
