@@ -1,4 +1,32 @@
 name,figure,value
+pme_cluster,bench_cycles,17218
+pme_cluster,bench_dense_records_per_cycle,1.97
+pme_cluster,bench_dense_records_per_cycle_window_cycles,1784
+pme_cluster,bench_jumbo_bytes_per_cycle,0.97
+pme_cluster,bench_jumbo_bytes_per_cycle_window_cycles,5135
+pme_cluster,bench_large_bytes_per_cycle,9.28
+pme_cluster,bench_large_bytes_per_cycle_window_cycles,4847
+pme_cluster,bench_measure_end_ns,16761.7
+pme_cluster,bench_measure_start_ns,11744.4
+pme_cluster,bench_midtuple_bytes_per_cycle,6.38
+pme_cluster,bench_midtuple_bytes_per_cycle_window_cycles,2933
+pme_cluster,bench_peak_bytes_per_cycle,14.39
+pme_cluster,bench_peak_bytes_per_cycle_window_cycles,4516
+pme_cluster,bench_retry_bytes_per_cycle,7.62
+pme_cluster,bench_retry_bytes_per_cycle_window_cycles,6705
+pme_cluster,cell_area_um2,8529.39
+pme_cluster,core_area_um2,28061.8
+pme_cluster,die_area_um2,109474
+pme_cluster,excepted_endpoints,216
+pme_cluster,exceptions,9
+pme_cluster,hold_slack_ns,0.01493
+pme_cluster,max_delays_ns,1.111
+pme_cluster,period_ns,1.111
+pme_cluster,power_mw,198.321
+pme_cluster,setup_slack_ns,0.107673
+pme_cluster,synth_cells,45760
+pme_cluster,timed_endpoints,78058
+pme_cluster,wire_length_um,635791
 pme_lane,bench_cycles,11731
 pme_lane,bench_lane_bytes_per_cycle,3.87
 pme_lane,bench_lane_bytes_per_cycle_window_cycles,3487
