@@ -55,6 +55,15 @@ foreach lane [instances_of pme_lane] {
   }
   puts "route: [$lane getName] keeps [llength $bands] open M6 bands"
 }
+# no cut of the top inside a lane: the abstract gives the lane's metal but not its cuts, and a
+# top V4 dropped on a pin's M5 beside the lane's own V4 broke the cut spacing; the pins are
+# reached on M5 across the lane's edge
+foreach lane [instances_of pme_lane] {
+  set box [$lane getBBox]
+  foreach name {V2 V3 V4 V5} {
+    odb::dbObstruction_create [block] [[ord::get_db_tech] findLayer $name] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 global_route -congestion_report_file $build_dir/route_congestion.rpt
