@@ -16,3 +16,7 @@ top_route_6b,pme_cluster,routed,45.7,0.0,0.0,13.6,0,0,8604.4,86.82,top_route_6.r
 top_eco_6b_signoff,pme_cluster,routed,59.7,0.0,0.0,11.4,0,0,8604.4,86.82,top_route_6.rst
 top_place_7,pme_cluster,placed,100.3,0.0,0.0,18.0,,,,86.34,top_route_7.rst
 top_route_7,pme_cluster,routed,111.9,0.0,0.0,16.3,0,0,8529.4,86.75,top_route_7.rst
+top_route_7_signoff,pme_cluster,routed,107.7,0.0,0.0,14.9,0,30,8529.4,86.75,top_signoff.rst
+top_route_8,pme_cluster,routed,105.0,0.0,0.0,14.2,0,0,8459.4,86.69,top_signoff.rst
+top_route_8_signoff,pme_cluster,routed,101.3,0.0,0.0,13.5,0,,8459.4,86.69,top_signoff.rst
+top_route_9,pme_cluster,routed,97.9,0.0,0.0,14.4,0,0,8454.1,86.68,top_signoff.rst
