@@ -197,7 +197,7 @@ The block has twenty chains, four in the top and four in each lane. The
 lanes' chains leave through the clamps, so ``pwr_iso_en`` must be held low and
 ``VDD_LANE`` on through scan test. The isolation register, the TAP and the
 reset synchronizer are on no chain. Chain lengths move with the design. The
-specification (Scan and test) gives those of the first routed cluster, and
+specification (Scan and test) gives those of route 9, and
 the README's table gives the current state.
 
 Hand-off views
