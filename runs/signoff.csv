@@ -14,19 +14,19 @@ pme_cluster,bench_peak_bytes_per_cycle,14.39
 pme_cluster,bench_peak_bytes_per_cycle_window_cycles,4516
 pme_cluster,bench_retry_bytes_per_cycle,7.62
 pme_cluster,bench_retry_bytes_per_cycle_window_cycles,6705
-pme_cluster,cell_area_um2,8529.39
+pme_cluster,cell_area_um2,8454.1
 pme_cluster,core_area_um2,28061.8
 pme_cluster,die_area_um2,109474
 pme_cluster,excepted_endpoints,216
 pme_cluster,exceptions,9
-pme_cluster,hold_slack_ns,0.01493
+pme_cluster,hold_slack_ns,0.012029
 pme_cluster,max_delays_ns,1.111
 pme_cluster,period_ns,1.111
-pme_cluster,power_mw,198.321
-pme_cluster,setup_slack_ns,0.107673
+pme_cluster,power_mw,198.331
+pme_cluster,setup_slack_ns,0.094941
 pme_cluster,synth_cells,45760
 pme_cluster,timed_endpoints,78058
-pme_cluster,wire_length_um,635791
+pme_cluster,wire_length_um,637422
 pme_lane,bench_cycles,11731
 pme_lane,bench_lane_bytes_per_cycle,3.87
 pme_lane,bench_lane_bytes_per_cycle_window_cycles,3487
