@@ -20,3 +20,4 @@ top_route_7_signoff,pme_cluster,routed,107.7,0.0,0.0,14.9,0,30,8529.4,86.75,top_
 top_route_8,pme_cluster,routed,105.0,0.0,0.0,14.2,0,0,8459.4,86.69,top_signoff.rst
 top_route_8_signoff,pme_cluster,routed,101.3,0.0,0.0,13.5,0,,8459.4,86.69,top_signoff.rst
 top_route_9,pme_cluster,routed,97.9,0.0,0.0,14.4,0,0,8454.1,86.68,top_signoff.rst
+top_route_9_signoff,pme_cluster,routed,94.9,0.0,0.0,12.0,0,0,8454.1,86.68,top_signoff.rst

@@ -1,5 +1,12 @@
-Top sign-off, first whole run
-=============================
+Top sign-off
+============
+
+Two whole sign-off runs of ``pme_cluster`` were made, on routes 7 and 9. The second is
+the top's current state: SIGNOFF OPEN, with every check passed but the peak throughput
+goal, which stays open under its row of ``signoff/pending``.
+
+First whole run, route 7
+------------------------
 
 The first whole sign-off run of ``pme_cluster`` ran on route 7 (``runs/top_route_7.rst``)
 at commit ``07464a2`` with ``--record`` and eight cores, and took 73 minutes, of which
@@ -25,7 +32,7 @@ equivalence of the routed netlist with the RTL, LVS, routing, the grid, IR drop,
 (198.3 mW on the workload) and the gate-level bench.
 
 Clock slew
-----------
+~~~~~~~~~~
 
 The 35 pins over the limit all hang on the four leaf buffers that also drove an SRAM.
 An SRAM's clock pin takes about 23 fF, against 0.3 to 0.5 fF for a register, and the
@@ -44,7 +51,7 @@ registers of that leaf. On route 8 the worst register clock slew at the slow cor
 47.8 ps, and 55.0 ps at a lane clock gate.
 
 V4 spacing
-----------
+~~~~~~~~~~
 
 Every V4 marker lies at a lane's pin row or on the M5 wire that a pin port carries into
 the lane. There the top dropped its own V4 on the pin, 48 nm from the lane's V4 of the
@@ -60,8 +67,61 @@ could not see the lane's via. The route stage now blocks the cut layers V2 to V5
 each lane, and the pins are reached on M5 across the lane's edge.
 
 Mutants and throughput
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 The run's bench is that of commit ``07464a2``. The latency checks of commit ``e060bff``
 came after it, and a run of the mutants check with them catches 27 of 30. The peak
 throughput goal stays open at 14.39 bytes a cycle, as listed in ``signoff/pending``.
+
+Second whole run, route 9
+-------------------------
+
+Route 9 has both fixes (commits ``63a94d2`` and ``5cc91f3``). Routes 8 and 9 share the
+placement and clock tree, and route 9 adds the cut blockage inside the lanes, with
+which the router started from 13,570 violations instead of 6,355 and still ended at
+none. Route 8 had been through every check but drc in one ``--only`` run, which passed
+all but goals, clocks with 24 of 24 items. The whole run on route 9 ran at commit
+``5b67711`` with ``--record`` on eight cores and took 86 minutes::
+
+  PASS  clocks       24 of 24 items passed, 2196 s
+  PASS  slack        72 of 72 items passed, 1016 s
+  PASS  mutants      2 of 2 items passed, 4078 s
+  PASS  drc          3 of 3 items passed, 5178 s
+          note: the deck ran on 230 of the die's 1147 windows; --seed draws others
+          note: 462893 markers lie in 16 rules that stock blocks break too, and are not judged
+  OPEN  goals        1 of 2 items passed, 0 s
+          fail bench_peak_bytes_per_cycle: 14.39 (at least 15)
+  SIGNOFF OPEN pme_cluster (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route 7
+     - route 9
+   * - setup slack, worst mode and corner
+     - +107.7 ps
+     - +94.9 ps
+   * - hold slack, worst mode and corner
+     - +14.9 ps
+     - +12.0 ps
+   * - clock slew at the registers, typical corner
+     - 80.8 ps, 35 pins over 60
+     - passes
+   * - judged DRC markers in the sample
+     - 30 (V4.S.1-2-3)
+     - 0
+   * - cluster mutants caught
+     - 25 of 30
+     - 27 of 30
+   * - cell area
+     - 8,529 um2
+     - 8,454 um2
+   * - power on the workload
+     - 198.3 mW
+     - 198.3 mW
+
+As on route 7 the deck ran on 230 of the 1,147 windows, so the rest of the die was not
+checked. The mutants check ran on the bench with the latency checks; its survivors
+are a lane context's flow register without reset, the TAP request synchronizer's reset
+value and a pattern table's chip enable held high, none of which changes a port.
