@@ -598,7 +598,8 @@ All pins lie on the lane's north edge.
    * - ``lane_rst``
      - in
      - 1
-     - synchronous reset, active high
+     - synchronous reset, active high, of any width from one cycle (the top
+       holds it for 16)
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1, 4, 4

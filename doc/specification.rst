@@ -1140,6 +1140,44 @@ shift simulation of the final netlists passes a pattern through all twenty
 chains (``runs/make_signoff.rst``). The lengths move with
 the flop count.
 
+Verification
+------------
+
+The lane testbench runs seven cases from the reference model. Three of them
+hold directed phases for the retry, write-back and configuration paths.
+``lane_retry`` gives its rule groups roots of classes 1 to 3. Before its
+measured phase it sends packets in which each flow's first tuple holds a
+pattern and every later pattern follows three filler bytes, so only the retry
+of the tuple that holds the pattern's first byte can find it. Record credits
+are withheld, so some retries wait for report room. ``lane_config`` writes
+every hash-matrix row, the byte mask table and the staged slot first with
+other contents and then with their own, each pair in a packet of its own,
+and reads them back. ``lane_reset`` ends with a one-cycle ``lane_rst`` for
+each context in turn, sent with a row for the second slot of that context's
+queue, and then sends filler packets on the cleared tables.
+
+The testbench also requires every lane command to be done within 38 cycles of
+reaching the head of the lane's queue. That is 32 cycles of waiting for an
+issue slot and the 6 cycles that a pattern read, the longest access, takes
+from ``cfg_valid`` to ``lane_cfg_done`` on an idle lane. The bound is exact,
+so a stage added to ``lane_config`` trips it.
+
+Three mutants of the lane survive the sign-off command's mutant check. Each
+is argued from the RTL below, and none was proved:
+
+* A reset value of 1 in ``tuple_end`` is never read. A context steps only
+  while it holds a tuple, and every write-back that gives it one also writes
+  ``tuple_end``.
+* Writing bank B's root hash again at a retry's write-back stores the value
+  already held, because a retry consumes no byte and keeps its root. The two
+  hashes differ only when a hash-matrix or byte-mask write lands between the
+  tuple's formation and the retry, and commands and steps interleave in any
+  order, so either hash is allowed.
+* Losing the retry flag turns a retry that cannot issue at once (no report
+  room, or an urgent table access) into a repeat of the ordinary probe, which
+  misses again and retries. The records and their order are unchanged, and
+  one issue slot is lost.
+
 Sizes and margins
 -----------------
 

@@ -71,7 +71,8 @@ class Cluster:
 
     # resets and power; lanes_on is low while pwr_off_ack is high
     def core_reset(self):
-        self.groups = [0] * 64
+        # a lane case has no group table, so group g starts with root g
+        self.groups = list(range(64)) if self.lane_mode else [0] * 64
         self.inspect = False
         self.lanes_on = self.lane_mode
         self.isolated = False
@@ -166,7 +167,7 @@ class Cluster:
                 raise ValueError("a lane case has more flows than contexts")
             binding = min((b for b in self.bindings), key=lambda b: b.used)
             del self.flows[binding.context.flow]
-        root = group if self.lane_mode else self.groups[group]
+        root = self.groups[group]
         binding.context = Context(flow, root)
         self.flows[flow] = binding
         return binding

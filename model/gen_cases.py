@@ -88,6 +88,7 @@ class Case:
         self.files = []
         self.cycles = 0
         self.started = False
+        self.own_roots = False
 
     # table load as configuration packets
     def load(self, tables, inspect=True, idle=0, chunk=240):
@@ -101,9 +102,13 @@ class Case:
         for (bank, bucket), value in sorted(tables.bucket_words().items()):
             commands.append(command(ops.OP_STAGE, self.lanes, 0, 0, value & (1 << 64) - 1))
             commands.append(command(ops.OP_BANK_WRITE, self.lanes, 0, bank << 9 | bucket, value >> 64))
-        if not self.lane_mode:
-            for group, root in sorted(tables.roots.items()):
+        # at the lane only roots other than the group number are written, which
+        # the testbench takes as the top's group table
+        for group, root in sorted(tables.roots.items()):
+            if not self.lane_mode or root != group:
                 commands.append(command(ops.OP_GROUP_WRITE, 0, 0, group, root))
+                self.own_roots = True
+        if not self.lane_mode:
             if inspect:
                 commands.append(command(ops.OP_INSPECT, 0, 0, 0, 1))
         return [config(commands[i:i + chunk], idle if i == 0 else 0) for i in range(0, len(commands), chunk)]
@@ -239,7 +244,9 @@ class Case:
         header = HEADER.format(self.name)
         with open(os.path.join(folder, "plan.hex"), "w") as out:
             out.write(f"{header}\n// {self.note}\n")
-            if self.lane_mode:
+            if self.lane_mode and self.own_roots:
+                out.write("// the root state of rule group g is state g unless a GROUP_WRITE gives another\n")
+            elif self.lane_mode:
                 out.write("// the root state of rule group g is state g\n")
             for line in self.plan + [0]:
                 out.write(f"{line:08x}\n")
@@ -437,13 +444,14 @@ def fair_packets(rng, rules, schedule):
 
 
 # cases
-# roots of the three workload groups in the cluster, one in each of classes 1 to 3 and
-# none equal to its group; at the lane the root of group g is state g
+# roots of the three workload groups in the cluster and in lane_retry, one in each of
+# classes 1 to 3 and none equal to its group; in the other lane cases the root of
+# group g is state g
 WORKLOAD_ROOTS = {1: 0x2A5, 2: 0x55A, 3: 0x6C3}
 
 
-def workload_rules(lane_mode=True):
-    if lane_mode:
+def workload_rules(lane_mode=True, own_roots=False):
+    if lane_mode and not own_roots:
         return compiled(synthetic_rules(11, [1, 2, 3], 100, 1500), 11)
     pins = {(group, b""): root for group, root in WORKLOAD_ROOTS.items()}
     rules, tables = compiled(synthetic_rules(11, [1, 2, 3], 100, 1500), 11, pins=pins)
@@ -622,16 +630,40 @@ def retry_packets(rng, rules, schedule):
     return result
 
 
+def rooted_packets(rng, rules, flows, packets, patterns):
+    # each flow's first packet opens with a pattern in its first tuple, which the first
+    # step finds from the bound root; then patterns of 4k + 1 bytes behind three filler
+    # bytes, so the tuple with a pattern's first byte misses from the state that the
+    # pattern before left, and only its retry, on the one-byte root entry in bank A,
+    # finds the pattern; eight filler bytes end every packet at the root with nothing kept
+    result = []
+    for number in range(packets):
+        for flow, group in flows:
+            texts = [text for text, _ in rules[group]]
+            data = rng.choice([text for text in texts if len(text) % 4 == 0]) if number == 0 else b""
+            for _ in range(patterns):
+                data += filler(rng, 3) + rng.choice([text for text in texts if len(text) % 4 == 1])
+            result.append(payload(flow, group, data + filler(rng, 8)))
+    return result
+
+
 def retry_case(name, lane_mode, flow_count, least_bytes):
     # lengths are multiples of 4, so that no kept tail shifts the tuples of the next packet
-    rules, tables = workload_rules(lane_mode)
+    rules, tables = workload_rules(lane_mode, own_roots=True)
     rng = random.Random(41)
     flows = even_flows(rng, flow_count, [1, 2, 3])
     traffic = retry_packets(rng, rules, fair_schedule(rng, flows, least_bytes, 64, 512, 4))
     size = sum(len(packet[3]) for packet in traffic)
     case = Case(name, lane_mode, f"{flow_count} flows of equal bytes in which every step retries, {size} bytes, "
-                                 "retry rate measured")
+                                 "retry rate measured" + ("; before it, retries that find patterns from roots "
+                                                          "of classes 1 to 3 under withheld record credits"
+                                                          if lane_mode else ""))
     case.traffic(case.load(tables), density=False)
+    if lane_mode:
+        case.traffic(rooted_packets(random.Random(42), rules, flows, 4, 8))
+        for binding in case.model.flows.values():
+            if binding.context.state != binding.context.root or binding.context.kept:
+                raise ValueError(f"{name}: flow {binding.context.flow:04x} leaves the rooted packets off its root")
     case.control(MEASURE, FIGURES["retry_bytes_per_cycle"])
     case.traffic(traffic)
     return case, rules, tables
@@ -871,6 +903,35 @@ def all_group_commands(tables):
     return commands
 
 
+def overwrite_packets(case, tables, rng):
+    # every register that a command writes directly, and the staged slot, written with
+    # other contents and then with its own in a packet of their own, which the idle
+    # lane carries out before the next packet comes; the first write is then left at
+    # the head of the lane's emptied queue, where it must not write again, and the
+    # reads in the last packet show the contents
+    lanes = case.lanes
+    bank, bucket = rng.choice(sorted(tables.bucket_words()))
+    value = tables.bucket_words()[bank, bucket]
+    pairs = []
+    reads = []
+    for matrix in range(2):
+        for row in range(9):
+            address = matrix << 4 | row
+            pairs.append((ops.OP_HASH_WRITE, address, tables.matrix[matrix][row] ^ 0xFFFFFFFF,
+                          tables.matrix[matrix][row]))
+            reads.append(command(ops.OP_HASH_READ, lanes, 0x5400 + address, address, 0))
+    pairs.append((ops.OP_HMASK_WRITE, 0, ~tables.hmask_word() & (1 << 64) - 1, tables.hmask_word()))
+    pairs.append((ops.OP_STAGE, 0, ~value & (1 << 64) - 1, value & (1 << 64) - 1))
+    reads += [
+        command(ops.OP_HMASK_READ, lanes, 0x5420, 0, 0),
+        command(ops.OP_BANK_WRITE, lanes, 0, bank << 9 | bucket, value >> 64),
+        command(ops.OP_BANK_READ, lanes, 0x5421, bank << 9 | bucket, 0),
+    ]
+    packets = [config([command(op, lanes, 0, address, other), command(op, lanes, 0, address, own)], idle=20)
+               for op, address, other, own in pairs]
+    return packets + [config(reads, idle=20)]
+
+
 def pattern_readback(case):
     # every row of the pattern table in every lane, which an access to a wrong row
     # would have changed
@@ -908,6 +969,8 @@ def config_case(name, lane_mode, flow_count, scale, held_packets):
     if not lane_mode:
         readback.append(config(all_group_commands(tables)))
     case.traffic(readback)
+    if lane_mode:
+        case.traffic(overwrite_packets(case, tables, random.Random(72)))
 
     # writes and reads of every table kind between packets at peak
     traffic = []
@@ -1129,7 +1192,8 @@ def case_lane_reset():
     rules, tables = workload_rules()
     rng = random.Random(92)
     flows = [(0x9200 + number, rng.choice([1, 2, 3])) for number in range(CONTEXTS)]
-    case = Case("lane_reset", True, "lane_rst in mid-traffic, an access right after lane_ready, reload")
+    case = Case("lane_reset", True, "lane_rst in mid-traffic, an access right after lane_ready, reload, "
+                                    "one-cycle lane_rst for each context")
     case.traffic(case.load(tables), density=False)
     case.traffic(workload_packets(rng, flows, rules, 20))
 
@@ -1142,6 +1206,16 @@ def case_lane_reset():
                      command(ops.OP_BANK_READ, 1, 0xD002, 0x0FF, 0)])
     case.traffic(before + [access], CORE_RESET, at_beat=beat)
     case.traffic(case.load(tables, idle=START_IDLE) + workload_packets(rng, flows, rules, 20))
+
+    # a one-cycle reset for each context in turn, sent with a row for the second slot
+    # of its queue; long packets keep rows waiting for every context when it is
+    # armed at the last beat, and the filler packets after it, on empty tables,
+    # show a row that the reset left behind in their PKT_END records
+    for _ in range(CONTEXTS):
+        long = workload_packets(rng, flows, rules, CONTEXTS, 400, 512, rounds=True)
+        case.traffic(long, SHORT_RESET, at_beat=sum(len(list(beats_of(p))) for p in long) - 1)
+        case.traffic([payload(flow, group, filler(rng, rng.randint(20, 90)))
+                      for flow, group in flow_order(rng, flows, 2 * CONTEXTS, True)])
     return case, rules, tables
 
 

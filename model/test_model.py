@@ -85,7 +85,7 @@ def check_case(folder, records_override=None):
     for step in plan:
         action = step >> 24
         number = step & 0xFFF
-        if action == 0x05:
+        if action in (0x05, 0x0D):
             streams = {}
             continue
         if action not in PLAIN_TRAFFIC:
@@ -243,8 +243,10 @@ def faulty_scan(fault):
             valid = min(4, len(stream) - position)
             data = stream[position:position + valid]
             root = context.state == context.root
+            context.steps += 1
             word = tables.probe(context.state, root, data, valid)
             if word is None and valid == 4 and not root:
+                context.retries += 1
                 word = tables.probe(context.root, True, data, valid)
             if word is None:
                 context.state = context.root
@@ -261,7 +263,10 @@ def faulty_scan(fault):
                 if ends >> k & 1:
                     records.append(lane.match_record(context.flow, field_of(row, 16 * k, 16), position + k - base))
             context.state = field_of(word, 13, 11)
-            position += 4 if care >> 3 & 1 or fault == "short hit consumes four" else care.bit_length()
+            used = 4 if care >> 3 & 1 or fault == "short hit consumes four" else care.bit_length()
+            if used < 4:
+                context.partial += 1
+            position += used
         records.append(lane.pkt_end_record(context.flow, len(payload_bytes), True, context.restart))
         context.restart = False
         return records

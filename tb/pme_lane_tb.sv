@@ -10,6 +10,9 @@ module pme_lane_tb;
   localparam int READY_LIMIT = 2000;
   localparam int ROW_CREDITS = 2;
   localparam int COMMAND_CREDITS = 2;
+  // a table access waits at most 32 cycles for its issue slot, and a pattern read, the
+  // longest access, then takes the 6 cycles from cfg_valid to lane_cfg_done of an idle lane
+  localparam int COMMAND_WAIT = 38;
   localparam int RECORD_CREDITS = 4;
   localparam int BUFFER_ROWS = 256;
   localparam int STREAM_ROWS = 64;
@@ -122,6 +125,9 @@ module pme_lane_tb;
   int rows_waiting [NUM_CONTEXTS];
   command_t commands [$];
   command_t issued [$];
+  longint issued_cycle [$];
+  longint last_done_cycle;
+  longint longest_wait;
   int row_credit [NUM_CONTEXTS];
   int command_credit;
   int records_held;
@@ -158,11 +164,19 @@ module pme_lane_tb;
   int clear_cycles;
   bit in_lane_reset;
   bit ready_seen;
+  bit ready_low_seen;
   bit settled;
 
   // row pacing
   logic [15:0] pacing;
   bit paced;
+
+  // one-cycle lane reset, sent with a row that goes to the second slot of a context's queue
+  int rows_since_reset [NUM_CONTEXTS];
+  int short_resets;
+  int short_target;
+  bit short_armed;
+  longint short_cycle;
 
   // credit control
   int credit_mode;
@@ -198,12 +212,15 @@ module pme_lane_tb;
       rows_head[context_index] = 0;
       rows_waiting[context_index] = 0;
       row_credit[context_index] = ROW_CREDITS;
+      rows_since_reset[context_index] = 0;
       if (context_flow[context_index] >= 0)
         flow_context[context_flow[context_index]] = -1;
       context_flow[context_index] = -1;
     end
     commands.delete();
     issued.delete();
+    issued_cycle.delete();
+    last_done_cycle = 0;
     probes.delete();
     probes_pending = 0;
     command_credit = COMMAND_CREDITS;
@@ -220,9 +237,19 @@ module pme_lane_tb;
 
   task automatic take_done();
     command_t command;
+    longint started;
     if (issued.size() == 0)
       fail("lane_cfg_done with no command outstanding");
     command = issued.pop_front();
+    started = issued_cycle.pop_front();
+    if (last_done_cycle > started)
+      started = last_done_cycle;
+    if (cycle - started > longest_wait)
+      longest_wait = cycle - started;
+    if (cycle - started > COMMAND_WAIT)
+      fail($sformatf("command %0h done %0d cycles after it reached the head of the lane's queue, more than %0d",
+                     command.op, cycle - started, COMMAND_WAIT));
+    last_done_cycle = cycle;
     if (!command.probe)
       commands_done++;
     command_credit++;
@@ -254,6 +281,7 @@ module pme_lane_tb;
     if (lane_rst) begin
       reset_edges++;
       clear_cycles = 0;
+      ready_low_seen = 1'b0;
     end else begin
       reset_edges = 0;
       clear_cycles++;
@@ -265,13 +293,18 @@ module pme_lane_tb;
       if ({rpt_valid, rbk_valid, lane_row_done, lane_cfg_done} !== 4'b0000)
         fail("lane output valid in lane reset");
     end
-    if (settled && !lane_rst && lane_ready === 1'b1 && !ready_seen && clear_cycles < LANE_CLEAR_CYCLES)
+    // after a one-cycle reset lane_ready is still high for the cycle of its own flop
+    if (lane_ready === 1'b0)
+      ready_low_seen = 1'b1;
+    if (settled && !lane_rst && !ready_low_seen && clear_cycles > RESET_LATENCY)
+      fail($sformatf("lane_ready did not fall within %0d cycles of lane reset", RESET_LATENCY));
+    if (settled && !lane_rst && lane_ready === 1'b1 && ready_low_seen && !ready_seen && clear_cycles < LANE_CLEAR_CYCLES)
       fail($sformatf("lane_ready rose %0d cycles after lane reset, before the %0d-row clear", clear_cycles, LANE_CLEAR_CYCLES));
     if (settled && $isunknown({rpt_valid, rpt_data, rbk_valid, rbk_data, lane_ready, lane_row_done, lane_row_ctx, lane_cfg_done, scan_out}))
       fail("unknown lane output after reset");
-    if (!ready_seen && lane_ready === 1'b1 && !lane_rst)
+    if (!ready_seen && lane_ready === 1'b1 && !lane_rst && ready_low_seen)
       arm_probes();
-    ready_seen = lane_ready === 1'b1 && !lane_rst;
+    ready_seen = lane_ready === 1'b1 && !lane_rst && ready_low_seen;
 
     // what the lane returns
     if (!in_lane_reset) begin
@@ -354,6 +387,8 @@ module pme_lane_tb;
     cfg_addr = command.addr;
     cfg_data = command.data;
     issued.push_back(command);
+    // cfg_valid is sampled at the next rising edge
+    issued_cycle.push_back(cycle + 1);
     command_credit--;
   endtask
 
@@ -390,6 +425,12 @@ module pme_lane_tb;
           chosen = context_index;
       end
       if (chosen >= 0) begin
+        if (short_armed && chosen == short_target && rows_since_reset[chosen] % 2 == 1) begin
+          lane_rst = 1'b1;
+          short_armed = 1'b0;
+          short_cycle = cycle;
+        end
+        rows_since_reset[chosen]++;
         row = rows[chosen][rows_head[chosen]];
         rows_head[chosen] = (rows_head[chosen] + 1) % BUFFER_ROWS;
         rows_waiting[chosen]--;
@@ -577,6 +618,27 @@ module pme_lane_tb;
     in_lane_reset = 1'b0;
   endtask
 
+  // the target takes the contexts in turn
+  task automatic short_lane_reset();
+    longint start;
+    start = cycle;
+    short_target = short_resets % NUM_CONTEXTS;
+    short_resets++;
+    short_armed = 1'b1;
+    while (short_armed || cycle == short_cycle) begin
+      @(negedge clk_core);
+      if (cycle - start > STALL_CYCLES)
+        fail($sformatf("no row went to context %0d for the one-cycle lane reset", short_target));
+    end
+    in_lane_reset = 1'b1;
+    lane_rst = 1'b0;
+    $display("one-cycle lane_rst with a row for context %0d at cycle %0d", short_target, short_cycle + 1);
+    forget_lane();
+    wait_cycles(RESET_LATENCY);
+    forget_lane();
+    in_lane_reset = 1'b0;
+  endtask
+
   task automatic wait_ready();
     longint start;
     start = cycle;
@@ -603,6 +665,8 @@ module pme_lane_tb;
       @(negedge clk_core);
       if (index == at_beat && action == 5)
         lane_reset(LANE_RESET_CYCLES);
+      if (index == at_beat && action == 13)
+        short_lane_reset();
     end
     if (hold_after >= 0)
       hold_release = cycle + hold_after;
@@ -632,6 +696,7 @@ module pme_lane_tb;
   task automatic traffic(input int action, input int argument, input int measure);
     int number;
     int at_beat;
+    bit resets;
     longint started;
     real value;
     longint amount;
@@ -642,10 +707,11 @@ module pme_lane_tb;
     string names [6];
     names = '{"lane_bytes_per_cycle", "lane_retry_bytes_per_cycle", "lane_large_bytes_per_cycle",
               "lane_jumbo_bytes_per_cycle", "lane_dense_records_per_cycle", "lane_midtuple_bytes_per_cycle"};
-    number = action == 5 ? argument & 12'hfff : argument;
-    at_beat = action == 5 ? argument >> 12 : -1;
+    resets = action == 5 || action == 13;
+    number = resets ? argument & 12'hfff : argument;
+    at_beat = resets ? argument >> 12 : -1;
     load_beats(number);
-    check.load(action == 5 ? "" : case_file($sformatf("p%0d.exp.hex", number)), action != 5, phase_label);
+    check.load(resets ? "" : case_file($sformatf("p%0d.exp.hex", number)), !resets, phase_label);
     check.measure_clear();
     first_row_cycle = -1;
     started = cycle;
@@ -657,7 +723,7 @@ module pme_lane_tb;
       $display("%s: record credits withheld %0d of every %0d cycles", phase_label, WITHHOLD_LOW, WITHHOLD_PERIOD);
     paced = measure < 0;
     read_beats(action, at_beat);
-    if (action == 5)
+    if (resets)
       wait_ready();
 
     while (!(queues_empty() && check.complete() && egress_idle >= IDLE_CYCLES && rows_in_flight == 0 && records_held == 0)) begin
@@ -715,7 +781,11 @@ module pme_lane_tb;
     clear_cycles = 0;
     in_lane_reset = 1'b1;
     ready_seen = 1'b0;
+    ready_low_seen = 1'b0;
     settled = 1'b0;
+    short_resets = 0;
+    short_armed = 1'b0;
+    short_cycle = -1;
     credit_mode = 0;
     pattern_low = 0;
     pattern_period = 1;
@@ -729,6 +799,7 @@ module pme_lane_tb;
     commands_done = 0;
     probes.delete();
     probes_pending = 0;
+    longest_wait = 0;
     packet_config = 1'b0;
     packet_cut = 1'b1;
     packet_first = 1'b0;
@@ -795,7 +866,7 @@ module pme_lane_tb;
       phase_label = $sformatf("%s phase %0d action %02h argument %06h", case_name, phase, action, argument);
       check.load("", 1'b1, phase_label);
       case (action)
-        8'h01, 8'h05: begin
+        8'h01, 8'h05, 8'h0d: begin
           traffic(int'(action), int'(argument), measure);
           measure = -1;
         end
@@ -827,6 +898,7 @@ module pme_lane_tb;
     if (case_name == "lane_workload")
       $display("FIGURE cycles %0d", cycle);
     $display("%s: %0d rows, %0d cycles", case_name, rows_sent, cycle);
+    $display("longest command wait %0d cycles", longest_wait);
     $display("BENCH PASS");
     $finish;
   end
