@@ -9,3 +9,6 @@ check_layout_run = timeout $(CHECK_TIMEOUT) laypnr -exit -no_splash -threads $(T
 
 # an RTL simulation with one macro defined: $(call rtl_simulate,TOP,DEFINE,FILES AND PLUSARGS,LOG)
 rtl_simulate = timeout $(CHECK_TIMEOUT) poppy sim --threads $(THREADS) --top $(1) -D $(2) $(3) > $(4) 2>&1
+
+# settings that have the router's timer read a netlist as the sign-off timer does
+check_timer_settings := tools/timer.tcl
