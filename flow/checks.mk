@@ -1,6 +1,6 @@
 include tools/checks.mk
 
-.PHONY: flat-timing clamp-check upf-check ir-check bump-check target-check xcheck xcheck-lane xcheck-top power-cycle \
+.PHONY: flat-timing flat-correlation clamp-check upf-check ir-check bump-check target-check xcheck xcheck-lane xcheck-top power-cycle \
 	scan-shift own-checks loss-table
 
 THREADS ?= 4
@@ -60,7 +60,7 @@ flat-timing:
 	for mode in func lanes_off shift; do \
 		for corner in slow fast; do \
 			spef=$$([ $$corner = slow ] && echo SS || echo FF); \
-			FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(CHECK_DIR)/flat \
+			FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(CHECK_DIR)/flat FLAT_TIMER_SETTINGS=$(check_timer_settings) \
 			FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) \
 			FLAT_TOP_SPEF=$(FLAT_TOP_PARASITICS)/$$spef.spef FLAT_LANE_SPEF=$(FLAT_LANE_PARASITICS)/$$spef.spef \
 			$(call check_layout_run,scripts/flat_timing.tcl,$(CHECK_DIR)/flat/$$mode.$$corner.log) || status=1; \
@@ -68,6 +68,17 @@ flat-timing:
 		done; \
 	done; \
 	exit $$status
+
+# the worst paths of flat timing inside the top and through the lanes' pins, against the
+# slack that sign-off's own runs of both levels give at the same endpoints
+FLAT_TOP_TIMING ?= $(SIGNOFF_TOP)/timing
+FLAT_LANE_TIMING ?= $(SIGNOFF_LANE)/timing
+FLAT_TOLERANCE ?= 1.0
+
+flat-correlation:
+	$(call check_inputs,$(foreach mode,func lanes_off shift,$(foreach corner,slow fast,$(CHECK_DIR)/flat/$(mode).$(corner).paths)))
+	python3 scripts/flat_correlation.py --flat $(CHECK_DIR)/flat --top $(FLAT_TOP_TIMING) --lane $(FLAT_LANE_TIMING) \
+		--tolerance $(FLAT_TOLERANCE) --out $(CHECK_DIR)/flat/correlation.txt
 
 # every lane output clamped as the UPF declares
 CLAMP_NETLIST ?= $(TOP_NETLIST)
@@ -168,7 +179,7 @@ upf-check:
 
 own-checks:
 	@passed=0; failed=0; \
-	for check in flat-timing clamp-check upf-check ir-check bump-check target-check xcheck power-cycle scan-shift \
+	for check in flat-timing flat-correlation clamp-check upf-check ir-check bump-check target-check xcheck power-cycle scan-shift \
 		loss-table; do \
 		echo "== $$check"; \
 		if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \

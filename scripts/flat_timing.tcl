@@ -1,4 +1,6 @@
 source flow/common/platform.tcl
+# the timer's settings that read a netlist as sign-off does
+source $::env(FLAT_TIMER_SETTINGS)
 
 # one mode at one corner a session
 set mode $::env(FLAT_MODE)
@@ -98,6 +100,75 @@ set prefix $out_dir/$mode.$corner
 report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > $prefix.setup.rpt
 report_checks -path_delay min -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > $prefix.hold.rpt
 report_checks -path_delay max -through [get_pins u_lane*/*] -group_path_count 5 -digits 1 > $prefix.lane_pins.rpt
+
+# worst paths inside the top and through the lanes' pins, compared with sign-off by flat-correlation
+proc lane_of {pin} {
+  if {[regexp {^(u_lane[0-3])/} [get_full_name $pin] -> lane]} {
+    return $lane
+  }
+  return ""
+}
+
+# every lane output passes a clamp in the top, so each step into or out of a lane has a
+# pin of the top on one side, and the lane's pin lies on that pin's net
+proc lane_pins {path_end} {
+  set crossed {}
+  set previous ""
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {$previous ne "" && [lane_of $previous] ne [lane_of $pin]} {
+      if {[lane_of $previous] eq ""} {
+        lassign [list $previous [lane_of $pin]] outside lane
+      } else {
+        lassign [list $pin [lane_of $previous]] outside lane
+      }
+      set found {}
+      if {[lane_of $outside] eq ""} {
+        foreach candidate [get_pins -quiet -of_objects [get_nets -of_objects $outside]] {
+          if {[regexp "^$lane/\[^/\]+\$" [get_full_name $candidate]]} {
+            lappend found [get_full_name $candidate]
+          }
+        }
+      }
+      if {[llength $found] != 1} {
+        error "no single pin of $lane between [get_full_name $previous] and [get_full_name $pin]"
+      }
+      lappend crossed [lindex $found 0]
+    }
+    set previous $pin
+  }
+  return $crossed
+}
+
+set path_count 10
+set paths [open $prefix.paths w]
+foreach {side check} {max setup min hold} {
+  set found 0
+  foreach path_end [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack] {
+    if {[lane_of [get_property $path_end endpoint]] ne "" || [lane_of [get_property $path_end startpoint]] ne ""} {
+      continue
+    }
+    if {[llength [lane_pins $path_end]] > 0} {
+      continue
+    }
+    puts $paths [join [list $check top [format %.2f [get_property $path_end slack]] [get_full_name [get_property $path_end endpoint]] \
+      [get_full_name [get_property $path_end startpoint]] -] \t]
+    if {[incr found] == $path_count} {
+      break
+    }
+  }
+  set found 0
+  foreach path_end [find_timing_paths -path_delay $side -through [get_pins u_lane*/*] -group_path_count $path_count \
+    -endpoint_path_count 1 -sort_by_slack] {
+    puts $paths [join [list $check lane [format %.2f [get_property $path_end slack]] [get_full_name [get_property $path_end endpoint]] \
+      [get_full_name [get_property $path_end startpoint]] [join [lane_pins $path_end] ,]] \t]
+    if {[incr found] == $path_count} {
+      break
+    }
+  }
+}
+close $paths
+
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
