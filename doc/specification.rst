@@ -1071,6 +1071,19 @@ straps are the lane's supply pins. The macros' supply pins are on M4 and are
 joined from the M5 straps. The top adds straps on M7, M8 and M9, joins the
 lanes' M6 pins from M7, and is fed at the bump sites on M9.
 
+In the layout a lane's current enters the top's grid through every V6 via
+where one of the top's M7 straps, every 10.8 um across the lane, crosses one
+of the lane's M6 pins, which is about 220 points a net and lane. The top's IR
+analysis does not hold the lane's cells. It takes each lane as one instance
+and feeds the lane's current into the middle of each shape of its supply pins
+in the abstract. While each M6 strap was one shape, a lane's whole load
+therefore entered the top on the lane's vertical centre line, and the worst
+``VSS`` and ``VDD_LANE`` drops of the top lay there. The concentration was in
+the analysis only. The abstract now gives each M6 strap as pieces centred on
+the lane's own M5 straps of the same net, 27 a strap, since those are the
+places where the lane's current reaches its M6 straps. The pieces join into
+the same strap, so the layout and the top's grid do not change.
+
 Static IR drop is held to 3% of each rail at 1.25 times peak power. The drops
 of the two levels add, so the limit is shared as 1.0% in the lane and 2.0% in
 the top at 1.25 times peak, which is 1.0 / 1.25 = 0.8% and 2.0 / 1.25 = 1.6%
@@ -1195,12 +1208,12 @@ Sizes and margins
      - 5
      - 48,000
    * - ``pme_cluster`` own
-     - 48,000
+     - 62,000
      - 61,529 at synthesis
      - 6
      - 96,000
    * - total
-     - 4 x 24,000 + 48,000 = 144,000
+     - 4 x 24,000 + 62,000 = 158,000
      - about 156,000 at synthesis
      - 4 x 5 + 6 = 26
      -
@@ -1213,11 +1226,12 @@ are enough for the peak.
 
 Most of the top's own logic is storage in flops, where every bit costs a scan
 flop, the multiplexer that holds it, and a share of a read multiplexer. The
-plan's 48,000 cells allow about 7,000 such bits. The top holds about 10,000,
-because the loss table of the Throughput section put 0.23 bytes a cycle of
-the peak on full write FIFOs: twelve entries instead of six add 3,072 bits, and
-32 chunks instead of 16 add about 1,000 bits of chunk state. The top is
-therefore 28% above its planned size and within its sign-off limit. The units
+first plan of 48,000 cells allowed about 7,000 such bits. The top holds about
+10,000, because the loss table of the Throughput section put 0.23 bytes a cycle
+of the peak on full write FIFOs: twelve entries instead of six add 3,072 bits,
+and 32 chunks instead of 16 add about 1,000 bits of chunk state. The plan was
+therefore raised to 62,000 cells, which the top meets at synthesis, within its
+sign-off limit of 96,000. The units
 that account for the storage are these:
 
 .. list-table:: Storage in the top's flops
