@@ -8,6 +8,7 @@ all: lane
 include tools/tools.mk
 -include flow/top/top.mk
 include flow/checks.mk
+include flow/views.mk
 
 ifndef FLOW_HOME
 $(error FLOW_HOME must name the installed flow, whose platforms/asap7 holds the kit)

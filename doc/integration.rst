@@ -557,6 +557,9 @@ only the ``pme_cluster`` views. The ``pme_lane`` views in
 ``build/handoff/pme_lane/`` serve flat timing across the hierarchy: its LEF
 abstract and Liberty models are the files that the top's sign-off read, and
 its GDS, netlist, SPEF and SDC come the same way as the top's.
+``make view-checks`` holds the LEF abstracts, the Liberty models and the
+written SDC files of both levels to the routed databases and to sign-off
+(``flow/views.mk``), and writes its tables into ``build/handoff/``.
 
 .. list-table:: Views of ``pme_cluster`` in ``build/handoff/pme_cluster/``
    :header-rows: 1
@@ -572,15 +575,26 @@ its GDS, netlist, SPEF and SDC come the same way as the top's.
      - sign-off DRC and LVS on route 11, the DRC on 236 of the 1,178 windows
    * - LEF abstract
      - ``pme_cluster.lef``
-     - ``write_abstract_lef`` in the slow session
-     - not checked
+     - ``write_abstract_lef`` in the slow session, with its pins as written
+       and each routing layer from M1 to M7 closed by one obstruction, less a
+       notch two track pitches wide and deep at each signal pin
+     - ``make lef-check``, read back into a fresh database and held to
+       ``eco.odb``: every port's pin by name, direction, layer, place and
+       edge, the supply pins by name, use, layer and grid, and M1 to M7
+       closed; ``make lef-check-faults`` shows it failing on a moved pin
    * - Liberty
      - ``pme_cluster_slow.lib``, ``pme_cluster_typical.lib``,
        ``pme_cluster_fast.lib``
-     - ``write_timing_model`` in a session of each corner, in ``func``, with
-       the lanes read through their own view of that corner and without the
-       input driver
-     - not checked
+     - ``write_timing_model`` in a session of each corner, in ``func``, on
+       sign-off's SPEF of that corner, with the lanes read through their own
+       view of that corner and without the input driver; the ``rst_n`` arc
+       comes from a second model of the session written with ideal clocks,
+       the clock tree paths state the arrival at the port budgets' reference
+       register, and the least capacitance of each data input is the near
+       capacitance of its net
+     - ``make liberty-check``, the slow and fast models as a black box
+       against the netlist with sign-off's SPEF, port group by port group
+       (below); the typical model is not checked
    * - netlist
      - ``pme_cluster.v``
      - ``build/pme_cluster/eco.v``, copied
@@ -596,10 +610,10 @@ its GDS, netlist, SPEF and SDC come the same way as the top's.
    * - SDC
      - ``pme_cluster_func.sdc``, ``pme_cluster_lanes_off.sdc``,
        ``pme_cluster_shift.sdc``
-     - ``write_sdc`` in a session of each mode, from
-       ``constraints/pme_cluster.sdc`` with every value resolved
-     - the source file is what sign-off timed in all three modes at SS and
-       FF; the written files were not timed again
+     - ``write_sdc`` in a session of each mode on sign-off's SS parasitics,
+       from ``constraints/pme_cluster.sdc`` with every value resolved
+     - ``make sdc-check``, each file on the final netlist with sign-off's
+       SPEF at SS and FF against sign-off's figures of its mode (below)
    * - UPF
      - ``pme_cluster.upf``
      - copied from ``upf/``
@@ -615,15 +629,348 @@ its GDS, netlist, SPEF and SDC come the same way as the top's.
      - ``make ir-check``
      - ``make ir-check`` against each level's share
 
+The figures below come from the databases, netlists, parasitics and sign-off
+reports of the clean run of commit ``044d1ce``. The views were written again
+from them by the present ``flow/common/handoff.tcl``. The views of that run,
+written before the changes described here, fail all three checks.
+
+Liberty models
+~~~~~~~~~~~~~~
+
+``make liberty-check`` times the model as the only instance of a wrapper with
+the ``func`` constraints, loaded as the flow loads them, and times the final
+netlist with sign-off's SPEF and the same constraints in OpenSTA, the timer of
+sign-off. The netlist session must give sign-off's own worst slack within
+0.5 ps before its port figures count, since sign-off's reports give no figure
+for each port. The chip is taken as balanced to the model, so the registers
+that face the ports are clocked at the model's stated insertion after the
+clock pin. A check that takes the early clock uses the model's
+``min_clock_tree_path``, and one that takes the late clock uses its
+``max_clock_tree_path``, as the constraints take the early and late arrival
+at their reference register. A model that is more than 5 ps more optimistic
+than the netlist fails the check. The difference is the model's slack less
+the netlist's, so a positive difference is optimistic.
+
+.. list-table:: Worst slack (ps) of each port group in ``func``
+   :header-rows: 1
+
+   * - ports
+     - check
+     - SS model
+     - SS netlist
+     - SS difference
+     - FF model
+     - FF netlist
+     - FF difference
+   * - ``s_axis_*`` inputs
+     - setup
+     - 90.7
+     - 101.3
+     - -10.6
+     - 315.0
+     - 322.4
+     - -7.4
+   * - ``s_axis_*`` inputs
+     - hold
+     - 38.7
+     - 61.6
+     - -22.9
+     - 20.2
+     - 19.5
+     - +0.7
+   * - ``s_axis_tready``
+     - setup
+     - 102.1
+     - 163.4
+     - -61.3
+     - 328.9
+     - 361.1
+     - -32.2
+   * - ``s_axis_tready``
+     - hold
+     - 269.2
+     - 335.2
+     - -66.0
+     - 141.2
+     - 176.4
+     - -35.2
+   * - ``m_axis_*`` outputs
+     - setup
+     - 122.0
+     - 182.8
+     - -60.8
+     - 340.5
+     - 373.0
+     - -32.5
+   * - ``m_axis_*`` outputs
+     - hold
+     - 87.0
+     - 153.1
+     - -66.1
+     - 32.8
+     - 68.0
+     - -35.2
+   * - ``m_axis_tready``
+     - setup
+     - 92.8
+     - 96.4
+     - -3.6
+     - 293.7
+     - 295.6
+     - -1.9
+   * - ``m_axis_tready``
+     - hold
+     - 73.4
+     - 70.8
+     - +2.6
+     - 32.4
+     - 31.1
+     - +1.3
+   * - ``pwr_*``
+     - setup
+     - 110.8
+     - 171.9
+     - -61.1
+     - 378.8
+     - 411.3
+     - -32.5
+   * - ``pwr_*``
+     - hold
+     - 94.1
+     - 92.2
+     - +1.9
+     - 44.1
+     - 43.3
+     - +0.8
+   * - ``jtag_*``
+     - setup
+     - 1774.5
+     - 1801.5
+     - -27.0
+     - 1882.8
+     - 1898.1
+     - -15.3
+   * - ``jtag_*``
+     - hold
+     - 163.3
+     - 175.5
+     - -12.2
+     - 93.0
+     - 97.9
+     - -4.9
+   * - ``rst_n``
+     - setup
+     - 767.7
+     - 778.1
+     - -10.4
+     - 936.6
+     - 942.5
+     - -5.9
+
+.. list-table:: Clock insertion delay (ps)
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - model, early and late
+     - model, mean
+     - sign-off, mean arrival at the registers
+   * - ``clk_core``
+     - SS
+     - 443.2 and 506.3
+     - 474.8
+     - 474.6
+   * - ``clk_core``
+     - FF
+     - 237.7 and 271.3
+     - 254.5
+     - 254.4
+   * - ``tck``
+     - SS
+     - 213.2 and 242.3
+     - 227.8
+     - 227.7
+   * - ``tck``
+     - FF
+     - 122.4 and 138.7
+     - 130.6
+     - 130.4
+
+The model's clock tree paths are the early and late arrival of the clock at
+the register that the port budgets count from, which ``at_mean_arrival``
+picks in the session of that corner (``u_config.rbk_q[3][11]`` at SS,
+``u_ingress.port_user_q[9]`` at FF). ``write_timing_model`` spans every sink
+instead, the lanes' registers among them, so its mean lay 8.3 ps above the
+registers' mean arrival at FF. The session moves each table by a constant
+so that it gives the reference register's arrival at zero clock slew, which
+is how the session drives the clock port, and keeps the table's dependence on
+the slew. The negative-unate paths of ``tck`` reach other sinks and are
+removed. The figures above include the wrapper's clock driver. The chip must
+clock the registers that face the cluster's ports at the mean of the two
+paths after the cluster's clock pin (474.8 ps at SS and 254.5 ps at FF for
+``clk_core``). The arcs of the model count from the clock pin and are not
+changed.
+
+A lumped pin capacitance charges the whole input wire to the chip's driver.
+``s_axis_tuser[6]`` has 18.2 fF of wire and one pin of 0.6 fF, so a driver
+took 28.1 ps into the lumped load where it takes 21.8 ps into the wire, and
+with the clock tree paths above the model was still 6.6 ps optimistic in
+hold at the ``s_axis_*`` inputs at SS. A Liberty pin cannot hold the wire's
+resistance, but its capacitance range gives a least load, which min-delay
+analysis takes. The session sets the low end of each data input's range to
+the near capacitance of the pi model that the timer reduces the net to
+(3.1 fF on ``s_axis_tuser[6]``), which is the least load a driver can see,
+and leaves the high end at the total. The clock pins keep their total. The
+bound holds for any driver, so the inputs are now pessimistic in hold at SS,
+by 22.9 ps at ``s_axis_*`` and 12.2 ps at ``jtag_*``.
+
+The models of the clean run were written on the router's extraction, which
+reaches the timer only through a written SPEF, so they had ideal wires. Their
+insertion delay was 331.2 ps at SS and 174.2 ps at FF, and they were up to
+268 ps optimistic in setup at the ports. The models now read sign-off's SPEF
+of their corner. ``rst_n`` is bounded by ``set_max_delay
+-ignore_clock_latency``, which ``write_timing_model`` does not carry, so its
+arc credited the clock's insertion (367 ps optimistic at SS). Its arc now
+comes from a model written with ideal clocks.
+
+The outputs are 61 to 66 ps pessimistic at SS and 32 to 35 ps at FF. The
+models already carry the constraints' 5% derate, and the chip's derate
+applies to their arcs a second time.
+
+Written SDC
+~~~~~~~~~~~
+
+``make sdc-check`` times each written file on sign-off's netlist and SPEF at
+SS and FF. Each file takes each port's reference register at SS, where it
+must give sign-off's figure within 1 ps. At FF sign-off takes its own
+reference register, and the file must give its figure within 5 ps.
+
+.. list-table:: Worst slack (ps) of each written file, and sign-off's
+   :header-rows: 1
+
+   * - file
+     - corner
+     - setup
+     - sign-off setup
+     - hold
+     - sign-off hold
+   * - ``pme_cluster_func.sdc``
+     - SS
+     - 79.0
+     - 79.0
+     - 46.8
+     - 46.8
+   * - ``pme_cluster_func.sdc``
+     - FF
+     - 298.6
+     - 295.5
+     - 16.3
+     - 16.3
+   * - ``pme_cluster_lanes_off.sdc``
+     - SS
+     - 79.0
+     - 79.0
+     - 46.8
+     - 46.8
+   * - ``pme_cluster_lanes_off.sdc``
+     - FF
+     - 298.6
+     - 295.5
+     - 16.3
+     - 16.3
+   * - ``pme_cluster_shift.sdc``
+     - SS
+     - 778.1
+     - 778.1
+     - 46.8
+     - 46.8
+   * - ``pme_cluster_shift.sdc``
+     - FF
+     - 942.5
+     - 942.5
+     - 16.3
+     - 16.3
+   * - ``pme_lane_func.sdc``
+     - SS
+     - 84.5
+     - 84.5
+     - 27.8
+     - 27.8
+   * - ``pme_lane_func.sdc``
+     - FF
+     - 363.4
+     - 362.1
+     - 10.2
+     - 10.2
+   * - ``pme_lane_shift.sdc``
+     - SS
+     - 4624.5
+     - 4624.2
+     - 27.8
+     - 27.8
+   * - ``pme_lane_shift.sdc``
+     - FF
+     - 4807.9
+     - 4806.6
+     - 10.2
+     - 10.2
+
+The files of the clean run were written without parasitics, so their
+reference registers differed from sign-off's, and ``pme_lane_shift.sdc`` gave
+5.4 ps less setup slack than sign-off at SS.
+
+LEF abstracts
+~~~~~~~~~~~~~
+
+``make lef-check`` reads each abstract with the technology LEF into a fresh
+database and holds it to the routed database of its level. Every port of the
+netlist must have a pin of the same name, direction and layer, whose shapes
+include the pin of the routed database, on the edge that the floorplan
+assigns (``m_axis_*`` and ``scan_out*`` east, every other port of the top
+west, every lane port north). Each supply pin must have the use and layers
+of the database's pin, and every shape of it must lie on a wire of its own
+net. No signal pin may lie under an obstruction.
+
+The top's abstract must close M1 to M7, except within 1 um of a signal pin.
+The lane's abstract is exact within 2 um of its outline, where the top's
+wires may come close, so the rule is that M1 to M6 are closed beyond those
+2 um, except that the three M6 bands are open and hold no shape of the
+abstract, since the top routes its buses in them.
+
+.. list-table:: Abstracts read back
+   :header-rows: 1
+
+   * - level
+     - pins
+     - supply pins
+     - open beyond the rule
+   * - ``pme_cluster``
+     - 370 of 370 ports
+     - ``VDD`` on M1, M2, M8 and M9, ``VDD_LANE`` on M7 to M9, ``VSS`` on
+       M1, M2 and M7 to M9
+     - none (M1 to M7 closed)
+   * - ``pme_lane``
+     - 398 of 398 ports
+     - ``VDD_LANE`` and ``VSS`` on M6
+     - 4,766 um2 of M6 outside the bands (the bands are 33% of M6)
+
+The top's abstract of the clean run held the exact shapes, which left 5 to
+67% of each layer from M1 to M7 open to the chip's router. The lane's
+abstract holds merged M6 shapes outside the bands, with open gaps between
+them, so ``make lef-check`` fails on it. The top does not route there,
+because its floorplan blocks M6 over the lanes outside the bands, but the
+abstract alone does not say so. ``make lef-check-faults`` moves
+``s_axis_tvalid`` by 1 um in a copy of the top's abstract, and the check must
+name that pin.
+
 These limits apply to the views:
 
-* The Liberty models were not compared with the flat timing of the netlists
-  and parasitics, and were not used in a full-chip context. They were
-  written in ``func`` only, so ``lanes_off`` and ``shift`` must be timed on the
-  netlist.
-* The LEF abstract was not read back or compared with the GDS.
+* The Liberty models were written in ``func`` only, so ``lanes_off`` and
+  ``shift`` must be timed on the netlist. They were not used in a full-chip
+  context, and the typical models were not checked.
+* The LEF abstract was held to the routed database, not to the GDS.
 * The written SDC files fix each port's reference to the clock's mean arrival
-  at the registers of that database, so they belong to it alone.
+  at the registers of that database at SS, so they belong to it alone.
 * The SRAMs have typical-only timing views, which the constraints derate by
   10% at every corner. Every figure that depends on them (paths through an SRAM in the
   Liberty models and in the sign-off slack, the macro power in the IR maps)
