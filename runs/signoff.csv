@@ -14,19 +14,19 @@ pme_cluster,bench_peak_bytes_per_cycle,15.08
 pme_cluster,bench_peak_bytes_per_cycle_window_cycles,4301
 pme_cluster,bench_retry_bytes_per_cycle,7.82
 pme_cluster,bench_retry_bytes_per_cycle_window_cycles,6521
-pme_cluster,cell_area_um2,11406.6
+pme_cluster,cell_area_um2,11565.1
 pme_cluster,core_area_um2,32793.2
 pme_cluster,die_area_um2,114205
 pme_cluster,excepted_endpoints,216
 pme_cluster,exceptions,9
-pme_cluster,hold_slack_ns,0.016343
+pme_cluster,hold_slack_ns,0.015624
 pme_cluster,max_delays_ns,1.111
 pme_cluster,period_ns,1.111
-pme_cluster,power_mw,205.423
-pme_cluster,setup_slack_ns,0.079028
+pme_cluster,power_mw,205.783
+pme_cluster,setup_slack_ns,0.094957
 pme_cluster,synth_cells,61529
 pme_cluster,timed_endpoints,104386
-pme_cluster,wire_length_um,800710
+pme_cluster,wire_length_um,796829
 pme_lane,bench_cycles,11731
 pme_lane,bench_lane_bytes_per_cycle,3.87
 pme_lane,bench_lane_bytes_per_cycle_window_cycles,3487
