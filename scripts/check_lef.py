@@ -66,6 +66,34 @@ def inside(box, outer):
             and box[3] <= outer[3] + TOLERANCE and box[4] <= outer[4] + TOLERANCE)
 
 
+# a box of the layout is covered by the union of the abstract's shapes on its layer,
+# since the abstract may give one strap as several pieces
+def covered(box, shapes):
+    left = [box[1:]]
+    for shape in shapes:
+        if shape[0] != box[0]:
+            continue
+        sx0, sy0, sx1, sy1 = shape[1:]
+        pieces = []
+        for x0, y0, x1, y1 in left:
+            if sx1 <= x0 + TOLERANCE or sx0 >= x1 - TOLERANCE or sy1 <= y0 + TOLERANCE or sy0 >= y1 - TOLERANCE:
+                pieces.append((x0, y0, x1, y1))
+                continue
+            if sx0 > x0 + TOLERANCE:
+                pieces.append((x0, y0, sx0, y1))
+            if sx1 < x1 - TOLERANCE:
+                pieces.append((sx1, y0, x1, y1))
+            middle_x0, middle_x1 = max(x0, sx0), min(x1, sx1)
+            if sy0 > y0 + TOLERANCE:
+                pieces.append((middle_x0, y0, middle_x1, sy0))
+            if sy1 < y1 - TOLERANCE:
+                pieces.append((middle_x0, sy1, middle_x1, y1))
+        left = pieces
+        if not left:
+            return True
+    return False
+
+
 def on_edge(box, edge, width, height):
     _, x0, y0, x1, y1 = box
     return {"west": abs(x0) <= TOLERANCE, "east": abs(x1 - width) <= TOLERANCE,
@@ -223,7 +251,7 @@ def main():
         if off_grid:
             fault(f"{len(off_grid)} of {len(shapes)} shapes of supply pin {name} lie on no wire of {name}, "
                   f"the first {off_grid[0]}")
-        missing = [box for box in placed if not any(same_box(box, shape) for shape in shapes)]
+        missing = [box for box in placed if not covered(box, shapes)]
         if missing:
             fault(f"{len(missing)} of {len(placed)} shapes of supply pin {name} in the layout are not in the abstract")
         top = max(layers, key=lambda layer: database.getTech().findLayer(layer).getRoutingLevel()) if layers else None
