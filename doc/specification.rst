@@ -1073,16 +1073,17 @@ lanes' M6 pins from M7, and is fed at the bump sites on M9.
 
 In the layout a lane's current enters the top's grid through every V6 via
 where one of the top's M7 straps, every 10.8 um across the lane, crosses one
-of the lane's M6 pins, which is about 220 points a net and lane. The top's IR
-analysis does not hold the lane's cells. It takes each lane as one instance
-and feeds the lane's current into the middle of each shape of its supply pins
-in the abstract. While each M6 strap was one shape, a lane's whole load
-therefore entered the top on the lane's vertical centre line, and the worst
-``VSS`` and ``VDD_LANE`` drops of the top lay there. The concentration was in
-the analysis only. The abstract now gives each M6 strap as pieces centred on
-the lane's own M5 straps of the same net, 27 a strap, since those are the
-places where the lane's current reaches its M6 straps. The pieces join into
-the same strap, so the layout and the top's grid do not change.
+of the lane's M6 pins, which is 224 points of ``VDD_LANE`` and 208 of ``VSS``
+a lane. The top's IR analysis does not hold the lane's cells. It takes each
+lane as one instance and feeds the lane's current into the middle of each
+shape of its supply pins in the abstract. While each M6 strap was one shape, a
+lane's whole load therefore entered the top on the lane's vertical centre
+line, and the worst ``VSS`` and ``VDD_LANE`` drops of the top lay there. The
+concentration was in the analysis only. The abstract now gives each M6 strap
+as pieces centred on the lane's own M5 straps of the same net, 27 or 28 a strap,
+since those are the places where the lane's current reaches its M6 straps. The
+pieces join into the same strap, so the layout and the top's grid do not
+change.
 
 Static IR drop is held to 3% of each rail at 1.25 times peak power. The drops
 of the two levels add, so the limit is shared as 1.0% in the lane and 2.0% in
@@ -1137,7 +1138,7 @@ rest of the TAP.
 ``pwr_iso_en`` is held low through scan test, so the clamps pass the lanes'
 chains.
 
-.. list-table:: Chains of route 11
+.. list-table:: Chains of route 12
    :header-rows: 1
 
    * - chains
@@ -1289,7 +1290,7 @@ that account for the storage are these:
      - 96,000 / 61,529 = 1.56
    * - SLVT share
      - at most 28% of cells
-     - 2.13% in the routed lane, 0.24% in the routed top
+     - 2.13% in the routed lane, 0.05% in the routed top (route 12)
    * - channel between lane columns
      - at most 12 um
      - 5.454 um as placed

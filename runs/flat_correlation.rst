@@ -222,6 +222,23 @@ heavier loads (86.6 against 81.8 ps, 24.9 against 20.9 ps), so they cost that pa
 Sign-off gives ``addr_in[3]`` 37.2 ps of hold at FF from ``head_valid_q``, a path
 that does not pass the buffers.
 
+Route 12
+--------
+
+In the ``make signoff`` run of ``748be28`` (route 12, ``runs/make_signoff_2.rst``)
+``make flat-correlation`` passed with 0 faults. The ten worst paths between the
+top's registers agree with sign-off within 0.1 ps in every mode and corner. The
+path from ``head_need_q`` to ``free_chunk_q[4]`` is no longer among them. Sign-off's
+worst setup path is now a port path, ``m_axis_tready`` to
+``u_egress.skid_data_q[12]`` (95.0 ps at SS), which flat timing reads 13.5 ps
+higher for the reference register's arrival, and the worst path between registers
+is ``u_flow_table.count_q[23][0]`` to ``u_ingress.header_count_q[3]`` (103.6 ps in
+both). Flat timing's worst setup (84.4 ps at SS) and hold (10.2 ps at FF) lie
+inside the lanes and equal the lane's own sign-off. Paths between registers
+through the lanes' pins agree within 3 ps. Paths from the ``scan_in`` ports differ
+by up to 17 ps and paths to the ``scan_out`` ports by up to 108 ps, for the port
+reasons given above.
+
 Not checked
 -----------
 

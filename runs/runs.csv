@@ -26,7 +26,7 @@ top_route_11,pme_cluster,routed,53.1,0.0,0.0,17.1,0,0,11406.6,85.69,top_route_11
 lane_make_signoff,pme_lane,signed off,84.5,0.0,0.0,10.2,0,0,4253.3,53.67,make_signoff.rst
 top_make_signoff,pme_cluster,signed off,79.0,0.0,0.0,16.3,0,0,11406.6,85.69,make_signoff.rst
 top_route_12,pme_cluster,routed,83.2,0.0,0.0,17.6,0,0,11565.1,85.83,top_ir_margin.rst
-lane_make_signoff_2,pme_lane,signed off,84.5,0.0,0.0,10.2,0,0,4253.3,53.67,make_signoff.rst
-top_make_signoff_2,pme_cluster,signed off,95.0,0.0,0.0,15.6,0,0,11565.1,85.83,make_signoff.rst
+lane_make_signoff_2,pme_lane,signed off,84.5,0.0,0.0,10.2,0,0,4253.3,53.67,make_signoff_2.rst
+top_make_signoff_2,pme_cluster,signed off,95.0,0.0,0.0,15.6,0,0,11565.1,85.83,make_signoff_2.rst
 release_lane,pme_lane,release run,84.5,0.0,0.0,10.2,0,0,4253.3,53.67,release.rst
 release_top,pme_cluster,release run,79.0,0.0,0.0,16.3,0,0,11406.6,85.69,release.rst
