@@ -126,9 +126,15 @@ proc outputs_of {pattern} {
 proc stated_insertion {clock} {
   with_output_to_variable report [list report_clock_latency -include_internal_latency -clock [get_clocks $clock] -digits 3]
   if {![regexp {\n\s*([-\d.]+)\s+([-\d.]+)\s+latency} $report -> early late]} {
+    fail "no latency of $clock in the model"
+  }
+
+  # the clock port's driver is already on the launch and capture paths, so the chip's
+  # registers are clocked at the model's internal latency after the clock pin
+  if {![regexp {\n\s*([-\d.]+)\s+([-\d.]+)\s+internal clock latency} $report -> internal_early internal_late]} {
     fail "no internal latency of $clock in the model"
   }
-  return [list $early $late]
+  return [list $early $late $internal_early $internal_late]
 }
 
 set results [open $out/$kind.$level.$mode.$corner.csv w]
@@ -144,7 +150,7 @@ proc record {item check value} {
 set clocks [expr {$kind eq "sdc" ? {} : [lmap clock [all_clocks] { get_name $clock }]}]
 foreach clock $clocks {
   if {$kind eq "model"} {
-    lassign [stated_insertion $clock] stated_early($clock) stated_late($clock)
+    lassign [stated_insertion $clock] stated_early($clock) stated_late($clock) internal_early($clock) internal_late($clock)
     record insertion_$clock min $stated_early($clock)
     record insertion_$clock max $stated_late($clock)
     record insertion_$clock mean [expr {($stated_early($clock) + $stated_late($clock)) / 2.0}]
@@ -173,8 +179,8 @@ if {$kind ne "sdc" && $level eq "pme_cluster"} {
     set early 0.0
     set late 0.0
     if {$kind eq "model" && $clock ne ""} {
-      set early $stated_early($clock)
-      set late $stated_late($clock)
+      set early $internal_early($clock)
+      set late $internal_late($clock)
     }
     foreach {check delay launch capture} [list setup max $late $early hold min $early $late] {
       set slacks {}
