@@ -1,14 +1,18 @@
 # synthesis gatesyn, layout laypnr, simulation poppy, equivalence eqcheck
 
 THREADS ?= 4
+# synthesis and layout run at a pinned thread count, which neither the environment nor
+# make's command line can change, so that a rebuild repeats the released layout exactly;
+# THREADS sets only the checks
+override LAYOUT_THREADS := 4
 
 # synthesis of one level: $(call synthesize,TOP,OUT_DIR,SDC,FILES)
-synthesize = THREADS=$(THREADS) gatesyn tools/synth.tcl $(1) $(2) $(3) $(4) > $(2)/synth.log 2>&1 \
+synthesize = THREADS=$(LAYOUT_THREADS) gatesyn tools/synth.tcl $(1) $(2) $(3) $(4) > $(2)/synth.log 2>&1 \
 	|| { tail -20 $(2)/synth.log; exit 1; }
 
 # one layout session from the project's root, its status left to the caller:
 # $(call layout_run,SCRIPT,LOG)
-layout_run = laypnr -exit -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null 2>&1
+layout_run = laypnr -exit -no_splash -threads $(LAYOUT_THREADS) -log $(2) $(1) > /dev/null 2>&1
 
 # one layout stage, which stops make on an error: $(call layout_stage,SCRIPT,LOG)
 layout_stage = $(layout_run) || { grep -E "^(\[?ERROR|Error)" $(2) | head -20; tail -20 $(2); exit 1; }
