@@ -26,6 +26,7 @@
     "rtl/pme_egress.sv",
     "rtl/pme_config.sv",
     "rtl/pme_power_seq.sv",
+    "rtl/pme_version_bit.sv",
     "rtl/pme_tap.sv",
     "rtl/pme_cluster.sv"
   ],

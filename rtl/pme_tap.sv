@@ -139,6 +139,22 @@ module pme_tap
   // every other code selects the bypass bit
   assign select_wide = ir_q == IR_IDCODE || ir_q == IR_STATUS;
 
+  // the version field enters through kept cells that a metal change can rewire; the
+  // other fields are constants
+  logic       capture_idcode;
+  logic [3:0] version;
+
+  assign capture_idcode = state_q == CAPTURE_DR && ir_q == IR_IDCODE;
+
+  for (genvar i = 0; i < 4; i++) begin : g_version
+    pme_version_bit #(
+      .VALUE(TAP_IDCODE[28 + i])
+    ) u_bit (
+      .select(capture_idcode),
+      .y     (version[i])
+    );
+  end
+
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       dr_shift_q <= '0;
@@ -146,7 +162,7 @@ module pme_tap
     end else if (state_q == CAPTURE_DR) begin
       bypass_q <= 1'b0;
       if (ir_q == IR_IDCODE) begin
-        dr_shift_q <= TAP_IDCODE;
+        dr_shift_q <= {version, TAP_IDCODE[27:0]};
       end else if (ir_q == IR_STATUS) begin
         dr_shift_q <= status_tck_q;
       end
