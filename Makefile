@@ -38,7 +38,7 @@ LANE_DEFAULT_RTL := rtl/pme_pkg.sv rtl/pme_lane.sv $(sort $(wildcard rtl/lane_*.
 	rtl/pme_sram_256x128.sv rtl/pme_sram_128x64.sv
 LANE_RTL ?= $(filter-out rtl/models/%,$(or $(shell python3 -c \
 	'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(LANE_JSON) 2>/dev/null),$(LANE_DEFAULT_RTL)))
-LANE_COMMON := flow/common/platform.tcl flow/common/load.tcl flow/common/scan.tcl flow/lane/settings.tcl
+LANE_COMMON := flow/common/platform.tcl flow/common/load.tcl flow/common/scan.tcl flow/common/spares.tcl flow/lane/settings.tcl
 
 lane: place
 synth: $(LANE_DIR)/synth.v

@@ -263,8 +263,13 @@ def main():
     count = int(settings["scan_chain_count"])
     chains, chain_faults = trace_chains(design, count, "scan_in", "scan_out")
     faults.extend(chain_faults)
-    flops = {name for name, entry in design.components.items() if SCAN_CELL.match(entry[0])}
+    # spare cells (spare_*) stay off the chains, whatever their kind
+    flops = {name for name, entry in design.components.items()
+             if SCAN_CELL.match(entry[0]) and not unescape(name).startswith("spare_")}
     stitched = [flop for chain in chains for flop in chain]
+    spares_on_chains = [flop for flop in stitched if unescape(flop).startswith("spare_")]
+    if spares_on_chains:
+        faults.append(f"{len(spares_on_chains)} spare cells are on a chain, the first {unescape(spares_on_chains[0])}")
     figures["scan chains"] = ", ".join(str(len(chain)) for chain in chains)
     if len(stitched) != len(set(stitched)):
         faults.append("a flop is on more than one chain")

@@ -126,332 +126,332 @@ reason = "the status word is held in clk_core from the acknowledge until the TAP
 [power]
 # feed points on the M9 straps under each bump pad, from the bump table of the pdn stage (make top-bumps-check)
 sources.VDD = [
-  ["M9", 81.000, 149.330],
-  ["M9", 81.000, 151.650],
-  ["M9", 81.000, 153.970],
-  ["M9", 81.000, 156.290],
-  ["M9", 81.000, 158.610],
-  ["M9", 81.000, 160.930],
-  ["M9", 71.000, 149.330],
-  ["M9", 71.000, 151.650],
-  ["M9", 71.000, 153.970],
-  ["M9", 71.000, 156.290],
-  ["M9", 71.000, 158.610],
-  ["M9", 71.000, 160.930],
-  ["M9", 181.000, 149.330],
-  ["M9", 181.000, 151.650],
-  ["M9", 181.000, 153.970],
-  ["M9", 181.000, 156.290],
-  ["M9", 181.000, 158.610],
-  ["M9", 181.000, 160.930],
-  ["M9", 171.000, 149.330],
-  ["M9", 171.000, 151.650],
-  ["M9", 171.000, 153.970],
-  ["M9", 171.000, 156.290],
-  ["M9", 171.000, 158.610],
-  ["M9", 171.000, 160.930],
-  ["M9", 281.000, 149.330],
-  ["M9", 281.000, 151.650],
-  ["M9", 281.000, 153.970],
-  ["M9", 281.000, 156.290],
-  ["M9", 281.000, 158.610],
-  ["M9", 281.000, 160.930],
-  ["M9", 271.000, 149.330],
-  ["M9", 271.000, 151.650],
-  ["M9", 271.000, 153.970],
-  ["M9", 271.000, 156.290],
-  ["M9", 271.000, 158.610],
-  ["M9", 271.000, 160.930],
-  ["M9", 31.000, 199.330],
-  ["M9", 31.000, 201.650],
-  ["M9", 31.000, 203.970],
-  ["M9", 31.000, 206.290],
-  ["M9", 31.000, 208.610],
-  ["M9", 31.000, 210.930],
-  ["M9", 21.000, 199.330],
-  ["M9", 21.000, 201.650],
-  ["M9", 21.000, 203.970],
-  ["M9", 21.000, 206.290],
-  ["M9", 21.000, 208.610],
-  ["M9", 21.000, 210.930],
-  ["M9", 131.000, 199.330],
-  ["M9", 131.000, 201.650],
-  ["M9", 131.000, 203.970],
-  ["M9", 131.000, 206.290],
-  ["M9", 131.000, 208.610],
-  ["M9", 131.000, 210.930],
-  ["M9", 121.000, 199.330],
-  ["M9", 121.000, 201.650],
-  ["M9", 121.000, 203.970],
-  ["M9", 121.000, 206.290],
-  ["M9", 121.000, 208.610],
-  ["M9", 121.000, 210.930],
-  ["M9", 231.000, 199.330],
-  ["M9", 231.000, 201.650],
-  ["M9", 231.000, 203.970],
-  ["M9", 231.000, 206.290],
-  ["M9", 231.000, 208.610],
-  ["M9", 231.000, 210.930],
-  ["M9", 221.000, 199.330],
-  ["M9", 221.000, 201.650],
-  ["M9", 221.000, 203.970],
-  ["M9", 221.000, 206.290],
-  ["M9", 221.000, 208.610],
-  ["M9", 221.000, 210.930],
+  ["M9", 81.000, 158.240],
+  ["M9", 81.000, 160.560],
+  ["M9", 81.000, 162.880],
+  ["M9", 81.000, 165.200],
+  ["M9", 81.000, 167.520],
+  ["M9", 81.000, 169.840],
+  ["M9", 71.000, 158.240],
+  ["M9", 71.000, 160.560],
+  ["M9", 71.000, 162.880],
+  ["M9", 71.000, 165.200],
+  ["M9", 71.000, 167.520],
+  ["M9", 71.000, 169.840],
+  ["M9", 181.000, 158.240],
+  ["M9", 181.000, 160.560],
+  ["M9", 181.000, 162.880],
+  ["M9", 181.000, 165.200],
+  ["M9", 181.000, 167.520],
+  ["M9", 181.000, 169.840],
+  ["M9", 171.000, 158.240],
+  ["M9", 171.000, 160.560],
+  ["M9", 171.000, 162.880],
+  ["M9", 171.000, 165.200],
+  ["M9", 171.000, 167.520],
+  ["M9", 171.000, 169.840],
+  ["M9", 281.000, 158.240],
+  ["M9", 281.000, 160.560],
+  ["M9", 281.000, 162.880],
+  ["M9", 281.000, 165.200],
+  ["M9", 281.000, 167.520],
+  ["M9", 281.000, 169.840],
+  ["M9", 271.000, 158.240],
+  ["M9", 271.000, 160.560],
+  ["M9", 271.000, 162.880],
+  ["M9", 271.000, 165.200],
+  ["M9", 271.000, 167.520],
+  ["M9", 271.000, 169.840],
+  ["M9", 31.000, 208.240],
+  ["M9", 31.000, 210.560],
+  ["M9", 31.000, 212.880],
+  ["M9", 31.000, 215.200],
+  ["M9", 31.000, 217.520],
+  ["M9", 31.000, 219.840],
+  ["M9", 21.000, 208.240],
+  ["M9", 21.000, 210.560],
+  ["M9", 21.000, 212.880],
+  ["M9", 21.000, 215.200],
+  ["M9", 21.000, 217.520],
+  ["M9", 21.000, 219.840],
+  ["M9", 131.000, 208.240],
+  ["M9", 131.000, 210.560],
+  ["M9", 131.000, 212.880],
+  ["M9", 131.000, 215.200],
+  ["M9", 131.000, 217.520],
+  ["M9", 131.000, 219.840],
+  ["M9", 121.000, 208.240],
+  ["M9", 121.000, 210.560],
+  ["M9", 121.000, 212.880],
+  ["M9", 121.000, 215.200],
+  ["M9", 121.000, 217.520],
+  ["M9", 121.000, 219.840],
+  ["M9", 231.000, 208.240],
+  ["M9", 231.000, 210.560],
+  ["M9", 231.000, 212.880],
+  ["M9", 231.000, 215.200],
+  ["M9", 231.000, 217.520],
+  ["M9", 231.000, 219.840],
+  ["M9", 221.000, 208.240],
+  ["M9", 221.000, 210.560],
+  ["M9", 221.000, 212.880],
+  ["M9", 221.000, 215.200],
+  ["M9", 221.000, 217.520],
+  ["M9", 221.000, 219.840],
 ]
 sources.VDD_LANE = [
-  ["M9", 24.333, 1.160],
-  ["M9", 24.333, 3.480],
-  ["M9", 24.333, 5.800],
-  ["M9", 24.333, 8.120],
-  ["M9", 24.333, 10.440],
-  ["M9", 24.333, 12.760],
-  ["M9", 124.333, 1.160],
-  ["M9", 124.333, 3.480],
-  ["M9", 124.333, 5.800],
-  ["M9", 124.333, 8.120],
-  ["M9", 124.333, 10.440],
-  ["M9", 124.333, 12.760],
-  ["M9", 224.333, 1.160],
-  ["M9", 224.333, 3.480],
-  ["M9", 224.333, 5.800],
-  ["M9", 224.333, 8.120],
-  ["M9", 224.333, 10.440],
-  ["M9", 224.333, 12.760],
-  ["M9", 74.333, 49.330],
-  ["M9", 74.333, 51.650],
-  ["M9", 74.333, 53.970],
-  ["M9", 74.333, 56.290],
-  ["M9", 74.333, 58.610],
-  ["M9", 74.333, 60.930],
-  ["M9", 174.333, 49.330],
-  ["M9", 174.333, 51.650],
-  ["M9", 174.333, 53.970],
-  ["M9", 174.333, 56.290],
-  ["M9", 174.333, 58.610],
-  ["M9", 174.333, 60.930],
-  ["M9", 274.333, 49.330],
-  ["M9", 274.333, 51.650],
-  ["M9", 274.333, 53.970],
-  ["M9", 274.333, 56.290],
-  ["M9", 274.333, 58.610],
-  ["M9", 274.333, 60.930],
-  ["M9", 24.333, 99.330],
-  ["M9", 24.333, 101.650],
-  ["M9", 24.333, 103.970],
-  ["M9", 24.333, 106.290],
-  ["M9", 24.333, 108.610],
-  ["M9", 24.333, 110.930],
-  ["M9", 124.333, 99.330],
-  ["M9", 124.333, 101.650],
-  ["M9", 124.333, 103.970],
-  ["M9", 124.333, 106.290],
-  ["M9", 124.333, 108.610],
-  ["M9", 124.333, 110.930],
-  ["M9", 224.333, 99.330],
-  ["M9", 224.333, 101.650],
-  ["M9", 224.333, 103.970],
-  ["M9", 224.333, 106.290],
-  ["M9", 224.333, 108.610],
-  ["M9", 224.333, 110.930],
-  ["M9", 74.333, 249.330],
-  ["M9", 74.333, 251.650],
-  ["M9", 74.333, 253.970],
-  ["M9", 74.333, 256.290],
-  ["M9", 74.333, 258.610],
-  ["M9", 74.333, 260.930],
-  ["M9", 174.333, 249.330],
-  ["M9", 174.333, 251.650],
-  ["M9", 174.333, 253.970],
-  ["M9", 174.333, 256.290],
-  ["M9", 174.333, 258.610],
-  ["M9", 174.333, 260.930],
-  ["M9", 274.333, 249.330],
-  ["M9", 274.333, 251.650],
-  ["M9", 274.333, 253.970],
-  ["M9", 274.333, 256.290],
-  ["M9", 274.333, 258.610],
-  ["M9", 274.333, 260.930],
-  ["M9", 24.333, 299.330],
-  ["M9", 24.333, 301.650],
-  ["M9", 24.333, 303.970],
-  ["M9", 24.333, 306.290],
-  ["M9", 24.333, 308.610],
-  ["M9", 24.333, 310.930],
-  ["M9", 124.333, 299.330],
-  ["M9", 124.333, 301.650],
-  ["M9", 124.333, 303.970],
-  ["M9", 124.333, 306.290],
-  ["M9", 124.333, 308.610],
-  ["M9", 124.333, 310.930],
-  ["M9", 224.333, 299.330],
-  ["M9", 224.333, 301.650],
-  ["M9", 224.333, 303.970],
-  ["M9", 224.333, 306.290],
-  ["M9", 224.333, 308.610],
-  ["M9", 224.333, 310.930],
-  ["M9", 74.333, 349.330],
-  ["M9", 74.333, 351.650],
-  ["M9", 74.333, 353.970],
-  ["M9", 74.333, 356.290],
-  ["M9", 74.333, 358.610],
-  ["M9", 74.333, 360.930],
-  ["M9", 174.333, 349.330],
-  ["M9", 174.333, 351.650],
-  ["M9", 174.333, 353.970],
-  ["M9", 174.333, 356.290],
-  ["M9", 174.333, 358.610],
-  ["M9", 174.333, 360.930],
-  ["M9", 274.333, 349.330],
-  ["M9", 274.333, 351.650],
-  ["M9", 274.333, 353.970],
-  ["M9", 274.333, 356.290],
-  ["M9", 274.333, 358.610],
-  ["M9", 274.333, 360.930],
+  ["M9", 24.333, 8.240],
+  ["M9", 24.333, 10.560],
+  ["M9", 24.333, 12.880],
+  ["M9", 24.333, 15.200],
+  ["M9", 24.333, 17.520],
+  ["M9", 24.333, 19.840],
+  ["M9", 124.333, 8.240],
+  ["M9", 124.333, 10.560],
+  ["M9", 124.333, 12.880],
+  ["M9", 124.333, 15.200],
+  ["M9", 124.333, 17.520],
+  ["M9", 124.333, 19.840],
+  ["M9", 224.333, 8.240],
+  ["M9", 224.333, 10.560],
+  ["M9", 224.333, 12.880],
+  ["M9", 224.333, 15.200],
+  ["M9", 224.333, 17.520],
+  ["M9", 224.333, 19.840],
+  ["M9", 74.333, 58.240],
+  ["M9", 74.333, 60.560],
+  ["M9", 74.333, 62.880],
+  ["M9", 74.333, 65.200],
+  ["M9", 74.333, 67.520],
+  ["M9", 74.333, 69.840],
+  ["M9", 174.333, 58.240],
+  ["M9", 174.333, 60.560],
+  ["M9", 174.333, 62.880],
+  ["M9", 174.333, 65.200],
+  ["M9", 174.333, 67.520],
+  ["M9", 174.333, 69.840],
+  ["M9", 274.333, 58.240],
+  ["M9", 274.333, 60.560],
+  ["M9", 274.333, 62.880],
+  ["M9", 274.333, 65.200],
+  ["M9", 274.333, 67.520],
+  ["M9", 274.333, 69.840],
+  ["M9", 24.333, 108.240],
+  ["M9", 24.333, 110.560],
+  ["M9", 24.333, 112.880],
+  ["M9", 24.333, 115.200],
+  ["M9", 24.333, 117.520],
+  ["M9", 24.333, 119.840],
+  ["M9", 124.333, 108.240],
+  ["M9", 124.333, 110.560],
+  ["M9", 124.333, 112.880],
+  ["M9", 124.333, 115.200],
+  ["M9", 124.333, 117.520],
+  ["M9", 124.333, 119.840],
+  ["M9", 224.333, 108.240],
+  ["M9", 224.333, 110.560],
+  ["M9", 224.333, 112.880],
+  ["M9", 224.333, 115.200],
+  ["M9", 224.333, 117.520],
+  ["M9", 224.333, 119.840],
+  ["M9", 74.333, 258.240],
+  ["M9", 74.333, 260.560],
+  ["M9", 74.333, 262.880],
+  ["M9", 74.333, 265.200],
+  ["M9", 74.333, 267.520],
+  ["M9", 74.333, 269.840],
+  ["M9", 174.333, 258.240],
+  ["M9", 174.333, 260.560],
+  ["M9", 174.333, 262.880],
+  ["M9", 174.333, 265.200],
+  ["M9", 174.333, 267.520],
+  ["M9", 174.333, 269.840],
+  ["M9", 274.333, 258.240],
+  ["M9", 274.333, 260.560],
+  ["M9", 274.333, 262.880],
+  ["M9", 274.333, 265.200],
+  ["M9", 274.333, 267.520],
+  ["M9", 274.333, 269.840],
+  ["M9", 24.333, 308.240],
+  ["M9", 24.333, 310.560],
+  ["M9", 24.333, 312.880],
+  ["M9", 24.333, 315.200],
+  ["M9", 24.333, 317.520],
+  ["M9", 24.333, 319.840],
+  ["M9", 124.333, 308.240],
+  ["M9", 124.333, 310.560],
+  ["M9", 124.333, 312.880],
+  ["M9", 124.333, 315.200],
+  ["M9", 124.333, 317.520],
+  ["M9", 124.333, 319.840],
+  ["M9", 224.333, 308.240],
+  ["M9", 224.333, 310.560],
+  ["M9", 224.333, 312.880],
+  ["M9", 224.333, 315.200],
+  ["M9", 224.333, 317.520],
+  ["M9", 224.333, 319.840],
+  ["M9", 74.333, 358.240],
+  ["M9", 74.333, 360.560],
+  ["M9", 74.333, 362.880],
+  ["M9", 74.333, 365.200],
+  ["M9", 74.333, 367.520],
+  ["M9", 74.333, 369.840],
+  ["M9", 174.333, 358.240],
+  ["M9", 174.333, 360.560],
+  ["M9", 174.333, 362.880],
+  ["M9", 174.333, 365.200],
+  ["M9", 174.333, 367.520],
+  ["M9", 174.333, 369.840],
+  ["M9", 274.333, 358.240],
+  ["M9", 274.333, 360.560],
+  ["M9", 274.333, 362.880],
+  ["M9", 274.333, 365.200],
+  ["M9", 274.333, 367.520],
+  ["M9", 274.333, 369.840],
 ]
 sources.VSS = [
-  ["M9", 77.666, 1.160],
-  ["M9", 77.666, 3.480],
-  ["M9", 77.666, 5.800],
-  ["M9", 77.666, 8.120],
-  ["M9", 77.666, 10.440],
-  ["M9", 77.666, 12.760],
-  ["M9", 177.666, 1.160],
-  ["M9", 177.666, 3.480],
-  ["M9", 177.666, 5.800],
-  ["M9", 177.666, 8.120],
-  ["M9", 177.666, 10.440],
-  ["M9", 177.666, 12.760],
-  ["M9", 277.666, 1.160],
-  ["M9", 277.666, 3.480],
-  ["M9", 277.666, 5.800],
-  ["M9", 277.666, 8.120],
-  ["M9", 277.666, 10.440],
-  ["M9", 277.666, 12.760],
-  ["M9", 27.666, 49.330],
-  ["M9", 27.666, 51.650],
-  ["M9", 27.666, 53.970],
-  ["M9", 27.666, 56.290],
-  ["M9", 27.666, 58.610],
-  ["M9", 27.666, 60.930],
-  ["M9", 127.666, 49.330],
-  ["M9", 127.666, 51.650],
-  ["M9", 127.666, 53.970],
-  ["M9", 127.666, 56.290],
-  ["M9", 127.666, 58.610],
-  ["M9", 127.666, 60.930],
-  ["M9", 227.666, 49.330],
-  ["M9", 227.666, 51.650],
-  ["M9", 227.666, 53.970],
-  ["M9", 227.666, 56.290],
-  ["M9", 227.666, 58.610],
-  ["M9", 227.666, 60.930],
-  ["M9", 77.666, 99.330],
-  ["M9", 77.666, 101.650],
-  ["M9", 77.666, 103.970],
-  ["M9", 77.666, 106.290],
-  ["M9", 77.666, 108.610],
-  ["M9", 77.666, 110.930],
-  ["M9", 177.666, 99.330],
-  ["M9", 177.666, 101.650],
-  ["M9", 177.666, 103.970],
-  ["M9", 177.666, 106.290],
-  ["M9", 177.666, 108.610],
-  ["M9", 177.666, 110.930],
-  ["M9", 277.666, 99.330],
-  ["M9", 277.666, 101.650],
-  ["M9", 277.666, 103.970],
-  ["M9", 277.666, 106.290],
-  ["M9", 277.666, 108.610],
-  ["M9", 277.666, 110.930],
-  ["M9", 27.666, 149.330],
-  ["M9", 27.666, 151.650],
-  ["M9", 27.666, 153.970],
-  ["M9", 27.666, 156.290],
-  ["M9", 27.666, 158.610],
-  ["M9", 27.666, 160.930],
-  ["M9", 127.666, 149.330],
-  ["M9", 127.666, 151.650],
-  ["M9", 127.666, 153.970],
-  ["M9", 127.666, 156.290],
-  ["M9", 127.666, 158.610],
-  ["M9", 127.666, 160.930],
-  ["M9", 227.666, 149.330],
-  ["M9", 227.666, 151.650],
-  ["M9", 227.666, 153.970],
-  ["M9", 227.666, 156.290],
-  ["M9", 227.666, 158.610],
-  ["M9", 227.666, 160.930],
-  ["M9", 77.666, 199.330],
-  ["M9", 77.666, 201.650],
-  ["M9", 77.666, 203.970],
-  ["M9", 77.666, 206.290],
-  ["M9", 77.666, 208.610],
-  ["M9", 77.666, 210.930],
-  ["M9", 177.666, 199.330],
-  ["M9", 177.666, 201.650],
-  ["M9", 177.666, 203.970],
-  ["M9", 177.666, 206.290],
-  ["M9", 177.666, 208.610],
-  ["M9", 177.666, 210.930],
-  ["M9", 277.666, 199.330],
-  ["M9", 277.666, 201.650],
-  ["M9", 277.666, 203.970],
-  ["M9", 277.666, 206.290],
-  ["M9", 277.666, 208.610],
-  ["M9", 277.666, 210.930],
-  ["M9", 27.666, 249.330],
-  ["M9", 27.666, 251.650],
-  ["M9", 27.666, 253.970],
-  ["M9", 27.666, 256.290],
-  ["M9", 27.666, 258.610],
-  ["M9", 27.666, 260.930],
-  ["M9", 127.666, 249.330],
-  ["M9", 127.666, 251.650],
-  ["M9", 127.666, 253.970],
-  ["M9", 127.666, 256.290],
-  ["M9", 127.666, 258.610],
-  ["M9", 127.666, 260.930],
-  ["M9", 227.666, 249.330],
-  ["M9", 227.666, 251.650],
-  ["M9", 227.666, 253.970],
-  ["M9", 227.666, 256.290],
-  ["M9", 227.666, 258.610],
-  ["M9", 227.666, 260.930],
-  ["M9", 77.666, 299.330],
-  ["M9", 77.666, 301.650],
-  ["M9", 77.666, 303.970],
-  ["M9", 77.666, 306.290],
-  ["M9", 77.666, 308.610],
-  ["M9", 77.666, 310.930],
-  ["M9", 177.666, 299.330],
-  ["M9", 177.666, 301.650],
-  ["M9", 177.666, 303.970],
-  ["M9", 177.666, 306.290],
-  ["M9", 177.666, 308.610],
-  ["M9", 177.666, 310.930],
-  ["M9", 277.666, 299.330],
-  ["M9", 277.666, 301.650],
-  ["M9", 277.666, 303.970],
-  ["M9", 277.666, 306.290],
-  ["M9", 277.666, 308.610],
-  ["M9", 277.666, 310.930],
-  ["M9", 27.666, 349.330],
-  ["M9", 27.666, 351.650],
-  ["M9", 27.666, 353.970],
-  ["M9", 27.666, 356.290],
-  ["M9", 27.666, 358.610],
-  ["M9", 27.666, 360.930],
-  ["M9", 127.666, 349.330],
-  ["M9", 127.666, 351.650],
-  ["M9", 127.666, 353.970],
-  ["M9", 127.666, 356.290],
-  ["M9", 127.666, 358.610],
-  ["M9", 127.666, 360.930],
-  ["M9", 227.666, 349.330],
-  ["M9", 227.666, 351.650],
-  ["M9", 227.666, 353.970],
-  ["M9", 227.666, 356.290],
-  ["M9", 227.666, 358.610],
-  ["M9", 227.666, 360.930],
+  ["M9", 77.666, 8.240],
+  ["M9", 77.666, 10.560],
+  ["M9", 77.666, 12.880],
+  ["M9", 77.666, 15.200],
+  ["M9", 77.666, 17.520],
+  ["M9", 77.666, 19.840],
+  ["M9", 177.666, 8.240],
+  ["M9", 177.666, 10.560],
+  ["M9", 177.666, 12.880],
+  ["M9", 177.666, 15.200],
+  ["M9", 177.666, 17.520],
+  ["M9", 177.666, 19.840],
+  ["M9", 277.666, 8.240],
+  ["M9", 277.666, 10.560],
+  ["M9", 277.666, 12.880],
+  ["M9", 277.666, 15.200],
+  ["M9", 277.666, 17.520],
+  ["M9", 277.666, 19.840],
+  ["M9", 27.666, 58.240],
+  ["M9", 27.666, 60.560],
+  ["M9", 27.666, 62.880],
+  ["M9", 27.666, 65.200],
+  ["M9", 27.666, 67.520],
+  ["M9", 27.666, 69.840],
+  ["M9", 127.666, 58.240],
+  ["M9", 127.666, 60.560],
+  ["M9", 127.666, 62.880],
+  ["M9", 127.666, 65.200],
+  ["M9", 127.666, 67.520],
+  ["M9", 127.666, 69.840],
+  ["M9", 227.666, 58.240],
+  ["M9", 227.666, 60.560],
+  ["M9", 227.666, 62.880],
+  ["M9", 227.666, 65.200],
+  ["M9", 227.666, 67.520],
+  ["M9", 227.666, 69.840],
+  ["M9", 77.666, 108.240],
+  ["M9", 77.666, 110.560],
+  ["M9", 77.666, 112.880],
+  ["M9", 77.666, 115.200],
+  ["M9", 77.666, 117.520],
+  ["M9", 77.666, 119.840],
+  ["M9", 177.666, 108.240],
+  ["M9", 177.666, 110.560],
+  ["M9", 177.666, 112.880],
+  ["M9", 177.666, 115.200],
+  ["M9", 177.666, 117.520],
+  ["M9", 177.666, 119.840],
+  ["M9", 277.666, 108.240],
+  ["M9", 277.666, 110.560],
+  ["M9", 277.666, 112.880],
+  ["M9", 277.666, 115.200],
+  ["M9", 277.666, 117.520],
+  ["M9", 277.666, 119.840],
+  ["M9", 27.666, 158.240],
+  ["M9", 27.666, 160.560],
+  ["M9", 27.666, 162.880],
+  ["M9", 27.666, 165.200],
+  ["M9", 27.666, 167.520],
+  ["M9", 27.666, 169.840],
+  ["M9", 127.666, 158.240],
+  ["M9", 127.666, 160.560],
+  ["M9", 127.666, 162.880],
+  ["M9", 127.666, 165.200],
+  ["M9", 127.666, 167.520],
+  ["M9", 127.666, 169.840],
+  ["M9", 227.666, 158.240],
+  ["M9", 227.666, 160.560],
+  ["M9", 227.666, 162.880],
+  ["M9", 227.666, 165.200],
+  ["M9", 227.666, 167.520],
+  ["M9", 227.666, 169.840],
+  ["M9", 77.666, 208.240],
+  ["M9", 77.666, 210.560],
+  ["M9", 77.666, 212.880],
+  ["M9", 77.666, 215.200],
+  ["M9", 77.666, 217.520],
+  ["M9", 77.666, 219.840],
+  ["M9", 177.666, 208.240],
+  ["M9", 177.666, 210.560],
+  ["M9", 177.666, 212.880],
+  ["M9", 177.666, 215.200],
+  ["M9", 177.666, 217.520],
+  ["M9", 177.666, 219.840],
+  ["M9", 277.666, 208.240],
+  ["M9", 277.666, 210.560],
+  ["M9", 277.666, 212.880],
+  ["M9", 277.666, 215.200],
+  ["M9", 277.666, 217.520],
+  ["M9", 277.666, 219.840],
+  ["M9", 27.666, 258.240],
+  ["M9", 27.666, 260.560],
+  ["M9", 27.666, 262.880],
+  ["M9", 27.666, 265.200],
+  ["M9", 27.666, 267.520],
+  ["M9", 27.666, 269.840],
+  ["M9", 127.666, 258.240],
+  ["M9", 127.666, 260.560],
+  ["M9", 127.666, 262.880],
+  ["M9", 127.666, 265.200],
+  ["M9", 127.666, 267.520],
+  ["M9", 127.666, 269.840],
+  ["M9", 227.666, 258.240],
+  ["M9", 227.666, 260.560],
+  ["M9", 227.666, 262.880],
+  ["M9", 227.666, 265.200],
+  ["M9", 227.666, 267.520],
+  ["M9", 227.666, 269.840],
+  ["M9", 77.666, 308.240],
+  ["M9", 77.666, 310.560],
+  ["M9", 77.666, 312.880],
+  ["M9", 77.666, 315.200],
+  ["M9", 77.666, 317.520],
+  ["M9", 77.666, 319.840],
+  ["M9", 177.666, 308.240],
+  ["M9", 177.666, 310.560],
+  ["M9", 177.666, 312.880],
+  ["M9", 177.666, 315.200],
+  ["M9", 177.666, 317.520],
+  ["M9", 177.666, 319.840],
+  ["M9", 277.666, 308.240],
+  ["M9", 277.666, 310.560],
+  ["M9", 277.666, 312.880],
+  ["M9", 277.666, 315.200],
+  ["M9", 277.666, 317.520],
+  ["M9", 277.666, 319.840],
+  ["M9", 27.666, 358.240],
+  ["M9", 27.666, 360.560],
+  ["M9", 27.666, 362.880],
+  ["M9", 27.666, 365.200],
+  ["M9", 27.666, 367.520],
+  ["M9", 27.666, 369.840],
+  ["M9", 127.666, 358.240],
+  ["M9", 127.666, 360.560],
+  ["M9", 127.666, 362.880],
+  ["M9", 127.666, 365.200],
+  ["M9", 127.666, 367.520],
+  ["M9", 127.666, 369.840],
+  ["M9", 227.666, 358.240],
+  ["M9", 227.666, 360.560],
+  ["M9", 227.666, 362.880],
+  ["M9", 227.666, 365.200],
+  ["M9", 227.666, 367.520],
+  ["M9", 227.666, 369.840],
 ]

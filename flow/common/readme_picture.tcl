@@ -36,6 +36,7 @@ if {[llength $lanes] != 4 || [llength $payload_buffers] != 4 || [llength $report
 # the lane's macros from its DEF, in lane coordinates
 set lane_def [expr {[info exists ::env(PICTURE_LANE_DEF)] ? $::env(PICTURE_LANE_DEF) : "build/pme_lane/final.def"}]
 set lane_macros {}
+set lane_spares {}
 set scale 1.0
 set file [open $lane_def]
 while {[gets $file line] >= 0 && ![string match "END COMPONENTS*" $line]} {
@@ -44,15 +45,20 @@ while {[gets $file line] >= 0 && ![string match "END COMPONENTS*" $line]} {
   }
   if {[regexp {^\s*- (\S+) (fakeram\S*) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)} $line -> name master x y orient]} {
     lappend lane_macros $name $master [expr {round($x * $scale)}] [expr {round($y * $scale)}] $orient
+  } elseif {[regexp {^\s*- (spare_\S+) (\S+) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)} $line -> name master x y orient]} {
+    lappend lane_spares $name $master [expr {round($x * $scale)}] [expr {round($y * $scale)}] $orient
   }
 }
 close $file
 if {[llength $lane_macros] != 5 * 5} {
   error "picture: expected the lane's 5 macros in $lane_def, found [expr {[llength $lane_macros] / 5}]"
 }
+if {[llength $lane_spares] == 0} {
+  error "picture: no spare cells in $lane_def"
+}
 
-# the abstract shows none of the lane's macros, so copies of them are placed in each lane
-# instance for this picture only; the database on disk is never written
+# the abstract shows none of the lane's macros and spare cells, so copies of them are
+# placed in each lane instance for this picture only; the database on disk is never written
 set lane_height [[[lindex $lanes 0] getMaster] getHeight]
 set mirrored {N FS FS N FN S S FN}
 foreach lane $lanes {
@@ -61,7 +67,7 @@ foreach lane $lanes {
   if {$lane_orient ni {R0 MX}} {
     error "picture: [$lane getName] is placed $lane_orient"
   }
-  foreach {name master_name x y orient} $lane_macros {
+  foreach {name master_name x y orient} [concat $lane_macros $lane_spares] {
     set master [[ord::get_db] findMaster $master_name]
     if {$lane_orient eq "MX"} {
       set y [expr {$lane_height - $y - [$master getHeight]}]
@@ -113,6 +119,12 @@ set die [[block] getDieArea]
 lassign [list [microns [$die xMax]] [microns [$die yMax]]] die_width die_height
 lappend labels spine [expr {$die_width / 2}] [expr {$die_height / 2}] white 18
 lappend labels $power_net [expr {$die_width / 2}] [expr {$die_height / 2 - 7.0}] white 14
+set version_cells [lsearch -all -inline -glob [lmap inst [[block] getInsts] { $inst getName }] spare_version_*]
+if {[llength $version_cells] != 4} {
+  error "picture: expected 4 spare version ties, found [llength $version_cells]"
+}
+set version_center [box_center [[block] findInst [lindex $version_cells 0]]]
+lappend labels "version cells" [lindex $version_center 0] [expr {[lindex $version_center 1] + 3.0}] magenta 10
 foreach inst $payload_buffers {
   lappend labels "payload [name_index [$inst getName]]" {*}[box_center $inst] white 10
 }
@@ -129,12 +141,15 @@ proc draw {} {
   gui::set_display_controls Instances/Physical/* visible false
   gui::set_display_controls Misc/Instances/* visible false
 
-  # SRAMs in cyan, clamps in yellow and the top's other cells in dark green, since cells
-  # this small are drawn only when highlighted
+  # SRAMs in cyan, clamps in yellow, spare cells and the version field's cells in magenta and
+  # the top's other cells in dark green, since cells this small are drawn only when highlighted
   foreach inst [[block] getInsts] {
     set master [$inst getMaster]
+    set name [$inst getName]
     if {[string match fakeram* [$master getName]]} {
-      gui::highlight_inst [$inst getName] 2
+      gui::highlight_inst $name 2
+    } elseif {[string match spare_* [lindex [split $name /] end]] || [string match u_tap.g_version* $name]} {
+      gui::highlight_inst $name 3
     } elseif {[$master getType] eq "CORE"} {
       gui::highlight_inst [$inst getName] [expr {[string match *.u_and.u_cell [$inst getName]] ? 1 : 5}]
     }

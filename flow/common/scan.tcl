@@ -7,7 +7,8 @@ proc swap_scan_flops {enable_port} {
   set swapped 0
   foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
-    if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} $name -> size flavour]} {
+    if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} $name -> size flavour]
+        || [string match spare_* [$inst getName]]} {
       continue
     }
     set master [$db findMaster SDFHx${size}_ASAP7_75t_$flavour]
@@ -36,7 +37,8 @@ proc stitch_scan_chains {count in_port out_port {last_excluded {}}} {
   set block [block]
   set flops {}
   foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    # spare cells stay off the chains, so that the chains keep their lengths
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
       lassign [$inst getLocation] x y
       lappend flops [list $inst $x $y]
     }

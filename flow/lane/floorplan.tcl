@@ -1,6 +1,7 @@
 source flow/common/platform.tcl
 source flow/common/load.tcl
 source flow/common/scan.tcl
+source flow/common/spares.tcl
 source flow/lane/settings.tcl
 
 load_views SS
@@ -25,6 +26,11 @@ foreach inst [[block] getInsts] {
     set cell_area [expr {$cell_area + [master_area $master]}]
   }
 }
+
+# the planned spare groups, made after global placement, count in the area that sizes the core
+set spare_area [expr {$spare_groups * [spare_group_area $spare_group_cells]}]
+set cell_area [expr {$cell_area + $spare_area}]
+puts [format "floorplan: %d spare groups planned, %.1f um2" $spare_groups $spare_area]
 
 # core outline at the target utilization, taps included: each row of width w holds
 # two end caps and a tap every 2 x distance, so taps take a share that falls with w

@@ -1,6 +1,7 @@
 source flow/common/platform.tcl
 source flow/common/load.tcl
 source flow/common/scan.tcl
+source flow/common/spares.tcl
 source flow/common/reports.tcl
 source flow/lane/settings.tcl
 
@@ -15,7 +16,10 @@ stitch_scan_chains $scan_chain_count scan_in scan_out $sync_first_stages
 buffer_ports -buffer_cell $port_buffer
 estimate_parasitics -placement
 repair_design
+# spare groups at their grid points, legalised with the rest and locked from here on
+insert_spare_groups $spare_group_cells $spare_pitch $spare_pitch $spare_groups clk_core
 detailed_placement
+lock_spare_cells
 check_placement -verbose
 
 # reports at the slow corner, ideal clocks, before the tree

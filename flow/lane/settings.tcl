@@ -33,6 +33,19 @@ set m6_strap_spacing 0.096
 set m6_strap_pitch 5.4
 set via_cut_pitch 0.078
 
+# spare cells (specification, Spare cells): the netlist's most used plain flop, NAND2,
+# NOR2, inverter, buffer, AOI and OAI, and a tie of each polarity, in groups at the
+# points of a regular grid over the core that its rows can hold
+set spare_group_cells {
+  DFFHQNx1_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 INVx1_ASAP7_75t_R 2
+  BUFx2_ASAP7_75t_R 1 AOI21x1_ASAP7_75t_R 1 OAI22x1_ASAP7_75t_R 1 TIEHIx1_ASAP7_75t_R 1
+  TIELOx1_ASAP7_75t_R 1
+}
+set spare_pitch 12.69
+set spare_groups 59
+# the distance from any standard cell to its nearest group that the grid must keep
+set spare_reach 25.0
+
 # placement
 set place_density 0.62
 set scan_chain_count 4

@@ -1,6 +1,7 @@
 source flow/common/platform.tcl
 source flow/common/load.tcl
 source flow/common/scan.tcl
+source flow/common/spares.tcl
 source flow/top/settings.tcl
 source flow/top/common.tcl
 
@@ -35,6 +36,11 @@ foreach inst [[block] getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
+
+# the planned spare groups, made after global placement, count in the area that sizes the spine
+set spare_area [expr {$spare_groups * [spare_group_area $spare_group_cells]}]
+set cell_area [expr {$cell_area + $spare_area}]
+puts [format "floorplan: %d spare groups planned, %.1f um2" $spare_groups $spare_area]
 
 # die: two lane columns split by the channel, two lane rows split by the spine, which
 # holds the payload buffers upright with a band of clamp rows above and below them,

@@ -1,12 +1,15 @@
 source flow/common/platform.tcl
 source flow/common/load.tcl
 source flow/common/scan.tcl
+source flow/common/spares.tcl
 source flow/top/settings.tcl
 source flow/top/common.tcl
 
 load_stage $build_dir/pdn.odb $sdc_file func
 layout_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
+# the version field's gates and ties stay as synthesis made them
+keep_version_cells $version_gates
 
 # timing-driven placement keeps the sizes that its own repair chose, so the clamps are kept first
 keep_clamps
@@ -26,7 +29,12 @@ puts "place: setup wns before timing repair [sta::format_time [sta::worst_slack_
 repair_timing -setup
 # repair can take a port buffer out again
 buffer_missed_inputs BUFx2_ASAP7_75t_R
+# spare groups at their grid points and a spare tie beside each version gate, legalised
+# with the rest and locked from here on
+insert_spare_groups $spare_group_cells $spare_pitch $spare_pitch $spare_groups clk_core
+insert_version_ties $version_gates $version_first_bit
 detailed_placement
+lock_spare_cells
 global_connect
 check_placement
 

@@ -99,3 +99,20 @@ set hold_margin 10
 set min_clock_layer M4
 set routing_adjustment 0.25
 set fill_cells {FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_SL DECAPx*_ASAP7_75t_L DECAPx*_ASAP7_75t_R DECAPx*_ASAP7_75t_SL}
+
+# spare cells (specification, Spare cells): the netlist's most used plain flop, NAND2,
+# NOR2, inverter, buffer, AOI and OAI, and a tie of each polarity, in groups at the
+# points of a regular grid over the core that its rows can hold
+set spare_group_cells {
+  DFFHQNx1_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 INVx1_ASAP7_75t_R 2
+  BUFx2_ASAP7_75t_R 1 AOI21x1_ASAP7_75t_R 1 OAI22x1_ASAP7_75t_R 1 TIEHIx1_ASAP7_75t_R 1
+  TIELOx1_ASAP7_75t_R 1
+}
+set spare_pitch 12.15
+set spare_groups 134
+# the distance from any standard cell to its nearest group that the grid must keep
+set spare_reach 40.0
+# the IDCODE's version field (bits 31:28), one kept AND gate a bit in bit order, and the
+# first bit's number
+set version_gates {u_tap.g_version*.u_bit.u_gate}
+set version_first_bit 28

@@ -1,5 +1,5 @@
 .PHONY: top top-synth top-floorplan top-pdn top-place top-cts top-route top-eco top-gds top-timing top-ir top-pictures top-cells \
-	top-bumps-check top-early clean-top
+	top-bumps-check power-sources top-early clean-top
 
 # cluster top
 TOP_DIR := build/pme_cluster
@@ -7,7 +7,7 @@ TOP_JSON := designs/pme_cluster.json
 TOP_SDC := constraints/pme_cluster.sdc
 TOP_RTL ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
 	$(TOP_JSON) 2>/dev/null)
-TOP_COMMON := flow/common/platform.tcl flow/common/load.tcl flow/top/settings.tcl flow/top/common.tcl
+TOP_COMMON := flow/common/platform.tcl flow/common/load.tcl flow/common/spares.tcl flow/top/settings.tcl flow/top/common.tcl
 
 # the lane's abstract and slow timing view once the lane flow has written them, else a
 # stand-in outline with the lane's ports on its north edge and no timing view
@@ -149,6 +149,15 @@ top-bumps-check: $(TOP_DIR)/pdn.odb
 		built = tomllib.loads(open(sys.argv[1]).read())["sources"]; \
 		used = tomllib.load(open(sys.argv[2], "rb"))["power"]["sources"]; \
 		sys.exit(0 if built == used else f"{sys.argv[2]}: [power] sources differ from {sys.argv[1]}")' \
+		$(TOP_DIR)/power_sources.toml signoff/pme_cluster.toml
+
+# writes the pdn stage's bump table into sign-off's [power] sources, which follow it
+power-sources: $(TOP_DIR)/pdn.odb
+	python3 -c 'import re, sys; \
+		built = open(sys.argv[1]).read().strip(); \
+		text = open(sys.argv[2]).read(); \
+		new, count = re.subn(r"^sources\.VDD = \[.*?^sources\.VSS = \[.*?^\]$$", lambda match: built, text, flags=re.S | re.M); \
+		sys.exit(f"{sys.argv[2]}: no [power] sources to replace") if count != 1 else open(sys.argv[2], "w").write(new)' \
 		$(TOP_DIR)/power_sources.toml signoff/pme_cluster.toml
 
 top-early: $(TOP_DIR)/placed.odb
