@@ -1,7 +1,7 @@
 include tools/checks.mk
 
 .PHONY: flat-timing flat-correlation clamp-check upf-check ir-check bump-check target-check xcheck xcheck-lane xcheck-top power-cycle \
-	scan-shift own-checks loss-table
+	scan-shift own-checks loss-table spare-check spare-check-faults version-metal version-metal-faults
 
 THREADS ?= 4
 CHECK_TIMEOUT ?= 1800
@@ -177,10 +177,91 @@ upf-check:
 	$(call check_inputs,upf/pme_cluster.upf $(TOP_DEF) $(LANE_DEF) $(LANE_LEF))
 	python3 scripts/check_upf.py --upf upf/pme_cluster.upf --top-def $(TOP_DEF) --lane-def $(LANE_DEF) --lef $(KIT_LEFS) $(LANE_LEF)
 
+# spare groups of both final layouts against their plan: cells, grid points, locking,
+# connections and reach, and the spare ties beside the top's version gates
+spare-check:
+	$(call check_inputs,$(LANE_DEF) $(TOP_DEF) $(LANE_LEF) $(KIT_LEFS) flow/lane/settings.tcl flow/top/settings.tcl)
+	@mkdir -p $(CHECK_DIR)
+	python3 scripts/check_spares.py --lane-def $(LANE_DEF) --top-def $(TOP_DEF) --lane-settings flow/lane/settings.tcl \
+		--top-settings flow/top/settings.tcl --lef $(KIT_LEFS) $(LANE_LEF) --table $(CHECK_DIR)/spare_groups.csv
+
+# the spare check on a copy of the lane without one group
+SPARE_FAULT_GROUP ?= spare_g007
+
+spare-check-faults:
+	$(call check_inputs,$(LANE_DEF) $(LANE_LEF) $(KIT_LEFS) flow/lane/settings.tcl)
+	@mkdir -p $(CHECK_DIR)/spares
+	python3 tests/cases/spare_check_faults/drop_group.py --def $(LANE_DEF) --group $(SPARE_FAULT_GROUP) \
+		--out $(CHECK_DIR)/spares/dropped_group.def
+	@if python3 scripts/check_spares.py --lane-def $(CHECK_DIR)/spares/dropped_group.def --lane-settings flow/lane/settings.tcl \
+		--lef $(KIT_LEFS) $(LANE_LEF) > $(CHECK_DIR)/spares/dropped_group.log 2>&1; then \
+		echo "FAIL spare-check-faults: the check passed a lane without $(SPARE_FAULT_GROUP)"; exit 1; fi
+	grep -E "^(FAULT|FAIL)" $(CHECK_DIR)/spares/dropped_group.log
+	@grep -q "^FAULT lane: the grid point at .* has no group ($(SPARE_FAULT_GROUP))" $(CHECK_DIR)/spares/dropped_group.log \
+		|| { echo "FAIL spare-check-faults: the missing group $(SPARE_FAULT_GROUP) was not named"; exit 1; }
+
+# the IDCODE's version changed in metal alone: the final top netlist reads the released
+# version, and copies with version bits moved to their spare ties read each new one
+VERSION_TOP_NETLIST ?= $(TOP_NETLIST)
+VERSION_RELEASED ?= 1
+VERSION_CHANGES ?= 2 14
+VERSION_DIR = $(CHECK_DIR)/version
+
+# the IDCODE case expecting a version: $(call version_case,NETLIST,VERSION,LOG)
+version_case = $(call check_simulate,pme_cluster_tb,+case=idcode +idcode_version=$(2) $(SIM_MODELS) $(LANE_NETLIST) $(1) \
+	tb/pme_record_check.sv tb/pme_cluster_tb.sv,$(3))
+
+# one run in a recipe that counts failures in status
+define version_run
+	if $(call version_case,$(1),$(2),$(VERSION_DIR)/v$(2).log) && grep -q "^BENCH PASS$$" $(VERSION_DIR)/v$(2).log \
+		&& grep -q "^jtag IDCODE $$(printf %x $(2))[0-9a-f]\{7\} " $(VERSION_DIR)/v$(2).log; then \
+		echo "version-metal: version $(2) on $(1): $$(grep -m1 "^jtag IDCODE" $(VERSION_DIR)/v$(2).log)"; \
+	else \
+		tail -5 $(VERSION_DIR)/v$(2).log; echo "FAIL version-metal: version $(2) on $(1)"; status=1; \
+	fi;
+endef
+
+version-metal: $(CHECK_DIR)/kit_flavours.v
+	$(call check_inputs,$(VERSION_TOP_NETLIST) $(LANE_NETLIST))
+	@mkdir -p $(VERSION_DIR)
+	@status=0; \
+	$(call version_run,$(VERSION_TOP_NETLIST),$(VERSION_RELEASED)) \
+	for version in $(VERSION_CHANGES); do \
+		if python3 scripts/version_metal.py --netlist $(VERSION_TOP_NETLIST) --version $$version \
+			--out $(VERSION_DIR)/pme_cluster_v$$version.v; then \
+			$(call version_run,$(VERSION_DIR)/pme_cluster_v$$version.v,$$version) \
+		else \
+			status=1; \
+		fi; \
+	done; \
+	exit $$status
+
+# the released netlist must fail the case when another version is expected, and the
+# rewiring must refuse a netlist without one of the spare ties
+VERSION_FAULT ?= 2
+VERSION_FAULT_CELL ?= spare_version_30
+
+version-metal-faults: $(CHECK_DIR)/kit_flavours.v
+	$(call check_inputs,$(VERSION_TOP_NETLIST) $(LANE_NETLIST))
+	@mkdir -p $(VERSION_DIR)
+	@if $(call version_case,$(VERSION_TOP_NETLIST),$(VERSION_FAULT),$(VERSION_DIR)/released_v$(VERSION_FAULT).log); then \
+		echo "FAIL version-metal-faults: the released netlist passed as version $(VERSION_FAULT)"; exit 1; fi
+	grep -E "^(IDCODE|BENCH)" $(VERSION_DIR)/released_v$(VERSION_FAULT).log
+	@grep -q "^IDCODE read $$(printf %x $(VERSION_RELEASED))[0-9a-f]\{7\}, expected $$(printf %x $(VERSION_FAULT))[0-9a-f]\{7\}$$" \
+		$(VERSION_DIR)/released_v$(VERSION_FAULT).log || { echo "FAIL version-metal-faults: the run did not fail on the version"; exit 1; }
+	python3 tests/cases/version_metal_faults/drop_cell.py --netlist $(VERSION_TOP_NETLIST) --cell $(VERSION_FAULT_CELL) \
+		--out $(VERSION_DIR)/dropped_cell.v
+	@if python3 scripts/version_metal.py --netlist $(VERSION_DIR)/dropped_cell.v --version $(VERSION_FAULT) \
+		--out $(VERSION_DIR)/dropped_cell_v$(VERSION_FAULT).v > $(VERSION_DIR)/dropped_cell.log 2>&1; then \
+		echo "FAIL version-metal-faults: the rewiring passed a netlist without $(VERSION_FAULT_CELL)"; exit 1; fi
+	cat $(VERSION_DIR)/dropped_cell.log
+	@grep -q "^version_metal: FAIL .*no spare tie $(VERSION_FAULT_CELL)$$" $(VERSION_DIR)/dropped_cell.log \
+		|| { echo "FAIL version-metal-faults: the missing $(VERSION_FAULT_CELL) was not named"; exit 1; }
+
 own-checks:
 	@passed=0; failed=0; \
-	for check in flat-timing flat-correlation clamp-check upf-check ir-check bump-check target-check xcheck power-cycle scan-shift \
-		loss-table; do \
+	for check in flat-timing flat-correlation clamp-check upf-check ir-check bump-check target-check spare-check spare-check-faults \
+		xcheck power-cycle scan-shift version-metal version-metal-faults loss-table; do \
 		echo "== $$check"; \
 		if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
 		else failed=$$((failed + 1)); echo "FAILED $$check"; fi; \

@@ -553,11 +553,20 @@ module pme_cluster_tb;
     tap_move(1'b0);
   endtask
 
+  // +idcode_version=N expects version N, as a metal-only change of the version field gives
   task automatic tap_idcode();
     logic [31:0] read;
+    logic [31:0] expected;
+    int version;
+    expected = TAP_IDCODE;
+    if ($value$plusargs("idcode_version=%d", version)) begin
+      if (version < 0 || version > 15)
+        fail($sformatf("+idcode_version=%0d does not fit the 4-bit version field", version));
+      expected[31:28] = version[3:0];
+    end
     tap_dr(32, 32'h0, read);
-    if (read !== TAP_IDCODE)
-      fail($sformatf("IDCODE read %08h, expected %08h", read, TAP_IDCODE));
+    if (read !== expected)
+      fail($sformatf("IDCODE read %08h, expected %08h", read, expected));
     $display("jtag IDCODE %08h at cycle %0d", read, cycle);
   endtask
 
