@@ -9,6 +9,7 @@ include tools/tools.mk
 -include flow/top/top.mk
 include flow/checks.mk
 include flow/views.mk
+include flow/base.mk
 
 ifndef FLOW_HOME
 $(error FLOW_HOME must name the installed flow, whose platforms/asap7 holds the kit)
