@@ -8,7 +8,9 @@ design (or the reason for none), and the test or run that covers it. DR-17 to
 DR-22 came from the same kind of check on the architecture after the fixes
 for DR-01 to DR-16. Test names are the cases of the cluster bench
 (``tb/pme_cluster_tb.sv``) and the lane bench (``tb/pme_lane_tb.sv``), and
-runs are named by the titles of their records in ``runs/``.
+runs are named by the titles of their records in ``runs/``. ER-1 to ER-4
+came from a review of the plan for spare cells, a metal-programmable version
+field and the base of a metal-only change, read against release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -201,6 +203,48 @@ runs are named by the titles of their records in ``runs/``.
        ``pwr_iso_en`` is held low through scan test.
      - the scan shift simulation through all twenty chains and flat timing
        in ``shift`` (Own checks on the first routed cluster)
+   * - ER-1
+     - A spare scan flop added before chain stitching joins a chain and
+       changes the chain lengths, and one added after it is on no chain, which
+       fails the floorplan check.
+     - medium
+     - Spare flops are the plain ``DFFHQNx1`` that synthesis maps to. Scan
+       swapping, chain stitching and the floorplan check's chain rule leave
+       ``spare_*`` alone, and the check fails on a spare found on a chain.
+     - the floorplan check in CI and the scan shift simulation, with the
+       chain lengths of release 1.1 (Release 1.2)
+   * - ER-2
+     - The lane's core is sized at 52% from the synthesized area, so spares of
+       about 2% of the cell area would take the routed lane to about 54.1%,
+       outside the target check's two points.
+     - medium
+     - The floorplan adds the planned spare area to the area that sizes the
+       lane's core and the top's spine. The lane's die grows by 160 um2 to
+       19,985 um2, the top follows, and sign-off's power sources are written
+       from the new bump table (``make power-sources``).
+     - the target check (53.65%) and the bump check (Release 1.2)
+   * - ER-3
+     - An instantiated tie cell is a constant to synthesis, which folds the
+       version bits into the gates in front of the shift register and removes
+       the tie, so a new version would need new gates.
+     - high
+     - Each version bit enters through a kept ``AND2x2`` whose other input is
+       the IDCODE capture select, and the layout places a tie of the other
+       polarity beside each gate.
+     - ``make version-metal``: the ``idcode`` case on the released netlist
+       (version 1) and on copies rewired to versions 2 and 14 (Release 1.2)
+   * - ER-4
+     - The thread count could be overridden from the environment, the release
+       recorded no fingerprint of its layout, and the top's signed-off layout
+       is the ECO stage's DEF, not the routed database, so an ECO could start
+       from a layout other than the one handed off.
+     - high
+     - Synthesis and layout run at a pinned thread count, the base is named as
+       the DEFs that sign-off judges, and the release records a digest of
+       every instance's cell, place and orientation, fill included, which
+       ``make base-check`` compares before an ECO.
+     - the digests in the record of Release 1.2 and ``make
+       base-check-faults``
 
 Every finding is settled in the design and passes its tests. DR-17 to DR-22
 are the cases of the second check. DR-20 is settled by its record bound: the

@@ -548,6 +548,50 @@ package and bumps is outside this budget.
 The cells' power at peak comes from the throughput workload's activity and is
 recorded with the IR maps in ``runs/make_signoff.rst``.
 
+Spare cells and the version field
+---------------------------------
+
+Both levels carry groups of spare cells for metal-only changes, at the points
+of a square grid over the core that start half a pitch inside the core's
+lower-left corner (the specification, Spare cells). Each group holds 13 cells:
+two ``DFFHQNx1``, two ``NAND2x1``, two ``NOR2x1``, two ``INVx1``, a ``BUFx2``,
+an ``AOI21x1``, an ``OAI22x1``, a ``TIEHIx1`` and a ``TIELOx1``, all of the
+RVT flavour. Spare inputs are tied low through the group's ``TIELO``, outputs
+are open, the ``TIEHI`` is free and the flops are clocked by ``clk_core``'s
+tree. The cells are fixed in the layout and named ``spare_gNNN_<kind><index>``.
+
+.. list-table:: Spare grids in the layouts of release 1.2
+   :header-rows: 1
+
+   * - level
+     - grid origin (core corner)
+     - pitch
+     - groups
+     - farthest standard cell from a group
+   * - ``pme_lane``
+     - (1.08, 1.08) um, in lane coordinates
+     - 12.69 um
+     - 59 (767 cells)
+     - 15.06 um
+   * - ``pme_cluster``
+     - (0, 0) um
+     - 12.15 um
+     - 134 (1,742 cells)
+     - 15.10 um
+
+``doc/spare_groups.csv`` gives the centre of every group of both levels and
+of the version cells, written by ``make spare-check`` from the final layouts.
+The top's groups lie in the spine only, since the lanes and the channels hold
+no rows of the top.
+
+The IDCODE's version field (bits 31:28) is made of four kept ``AND2x2`` gates,
+``u_tap.g_version[i].u_bit.u_gate`` for bit 28 + i, each fed on ``B`` by a tie
+of the bit's value. Beside each gate stands ``spare_version_<bit>``, a tie of
+the other polarity with its output open. A new version is made by moving each
+changed bit's ``B`` input from its own tie to ``spare_version_<bit>``, in metal
+alone. The released version is 1, so ``spare_version_28`` is a ``TIELOx1``
+and the other three are ``TIEHIx1``.
+
 Hand-off views
 --------------
 
@@ -593,9 +637,9 @@ written SDC files of both levels to the routed databases and to sign-off
        the clock tree paths state the arrival at the port budgets' reference
        register, and the least capacitance of each data input is the near
        capacitance of its net
-     - ``make liberty-check``, the slow and fast models as a black box
-       against the netlist with sign-off's SPEF, port group by port group
-       (below); the typical model is not checked
+     - ``make liberty-check``, each model as a black box against the
+       netlist with sign-off's SPEF of its corner, port group by port group
+       (below)
    * - netlist
      - ``pme_cluster.v``
      - ``build/pme_cluster/eco.v``, copied
@@ -633,8 +677,10 @@ written SDC files of both levels to the routed databases and to sign-off
 The figures below come from the views, databases, netlists, parasitics and
 sign-off reports of the ``make signoff`` run of commit ``748be28`` (route 12),
 with ``make handoff`` and ``make view-checks`` run on that build at commit
-``a7d542f``. The views of Release 1.0, written before the changes described
-here, fail the Liberty, SDC and LEF checks.
+``a7d542f``. The typical model was checked later on the same views and
+sign-off outputs, once ``make liberty-check`` covered it, and that run gave
+the same SS and FF figures. The views of Release 1.0, written before the
+changes described here, fail the Liberty, SDC and LEF checks.
 
 Liberty models
 ~~~~~~~~~~~~~~
@@ -642,9 +688,11 @@ Liberty models
 ``make liberty-check`` times the model as the only instance of a wrapper with
 the ``func`` constraints, loaded as the flow loads them, and times the final
 netlist with sign-off's SPEF and the same constraints in OpenSTA, the timer of
-sign-off. The netlist session must give sign-off's own worst slack within
-0.5 ps before its port figures count, since sign-off's reports give no figure
-for each port. The chip is taken as balanced to the model, so the registers
+sign-off. It does so for each of the three models, with the kit's libraries,
+the lanes' view and sign-off's extraction of the model's corner (SS, TT or
+FF). The netlist session must give sign-off's own worst slack of that corner
+within 0.5 ps before its port figures count, since sign-off's reports give no
+figure for each port. The chip is taken as balanced to the model, so the registers
 that face the ports are clocked at the model's stated insertion after the
 clock pin. A check that takes the early clock uses the model's
 ``min_clock_tree_path``, and one that takes the late clock uses its
@@ -662,6 +710,9 @@ the netlist's, so a positive difference is optimistic.
      - SS model
      - SS netlist
      - SS difference
+     - TT model
+     - TT netlist
+     - TT difference
      - FF model
      - FF netlist
      - FF difference
@@ -670,6 +721,9 @@ the netlist's, so a positive difference is optimistic.
      - 158.2
      - 165.1
      - -6.9
+     - 278.1
+     - 285.2
+     - -7.1
      - 345.7
      - 352.0
      - -6.3
@@ -678,6 +732,9 @@ the netlist's, so a positive difference is optimistic.
      - 7.9
      - 32.9
      - -25.0
+     - 15.8
+     - 31.2
+     - -15.4
      - 17.0
      - 24.7
      - -7.7
@@ -686,6 +743,9 @@ the netlist's, so a positive difference is optimistic.
      - 130.0
      - 192.9
      - -62.9
+     - 273.1
+     - 318.0
+     - -44.9
      - 349.0
      - 383.4
      - -34.4
@@ -694,6 +754,9 @@ the netlist's, so a positive difference is optimistic.
      - 173.0
      - 235.7
      - -62.7
+     - 119.5
+     - 164.1
+     - -44.6
      - 88.7
      - 122.6
      - -33.9
@@ -702,6 +765,9 @@ the netlist's, so a positive difference is optimistic.
      - 114.5
      - 177.4
      - -62.9
+     - 257.1
+     - 301.6
+     - -44.5
      - 335.0
      - 368.8
      - -33.8
@@ -710,6 +776,9 @@ the netlist's, so a positive difference is optimistic.
      - 83.1
      - 145.9
      - -62.8
+     - 50.6
+     - 95.3
+     - -44.7
      - 32.5
      - 66.6
      - -34.1
@@ -718,6 +787,9 @@ the netlist's, so a positive difference is optimistic.
      - 96.0
      - 94.9
      - +1.1
+     - 228.6
+     - 228.7
+     - -0.1
      - 294.8
      - 295.3
      - -0.5
@@ -726,6 +798,9 @@ the netlist's, so a positive difference is optimistic.
      - 92.5
      - 91.6
      - +0.9
+     - 63.4
+     - 63.5
+     - -0.1
      - 45.0
      - 46.2
      - -1.2
@@ -734,6 +809,9 @@ the netlist's, so a positive difference is optimistic.
      - 138.6
      - 201.8
      - -63.2
+     - 301.6
+     - 346.4
+     - -44.8
      - 392.6
      - 426.8
      - -34.2
@@ -742,6 +820,9 @@ the netlist's, so a positive difference is optimistic.
      - 77.8
      - 86.2
      - -8.4
+     - 55.0
+     - 55.5
+     - -0.5
      - 36.8
      - 37.6
      - -0.8
@@ -750,6 +831,9 @@ the netlist's, so a positive difference is optimistic.
      - 1773.8
      - 1802.0
      - -28.2
+     - 1843.3
+     - 1863.6
+     - -20.3
      - 1881.3
      - 1897.2
      - -15.9
@@ -758,6 +842,9 @@ the netlist's, so a positive difference is optimistic.
      - 116.2
      - 143.3
      - -27.1
+     - 94.0
+     - 109.3
+     - -15.3
      - 74.0
      - 83.6
      - -9.6
@@ -766,6 +853,9 @@ the netlist's, so a positive difference is optimistic.
      - 833.0
      - 843.2
      - -10.2
+     - 920.0
+     - 929.0
+     - -9.0
      - 971.9
      - 977.5
      - -5.6
@@ -789,6 +879,16 @@ the netlist's, so a positive difference is optimistic.
      - 223.1
      - 222.9
    * - ``clk_core``
+     - TT
+     - 340.4 and 386.2
+     - 363.3
+     - 359.8
+   * - ``tck``
+     - TT
+     - 151.1 and 171.6
+     - 161.3
+     - 161.0
+   * - ``clk_core``
      - FF
      - 258.8 and 294.0
      - 276.4
@@ -803,6 +903,7 @@ The model's clock tree paths are the early and late arrival of the clock at
 the register that the port budgets count from, which ``at_mean_arrival``
 picks in the session of that corner
 (``g_buffer[3].u_payload_buffer.end_valid_q[3]`` at SS,
+``g_buffer[3].u_payload_buffer.tail_data_q[8][52]`` at TT,
 ``g_buffer[3].u_payload_buffer.tail_ctx_q[7][1]`` at FF). ``write_timing_model``
 spans every sink instead, the lanes' registers among them, so its mean lay
 8.3 ps above the registers' mean arrival at FF on route 11. The session moves
@@ -810,7 +911,8 @@ each table by a constant so that it gives the reference register's arrival at
 zero clock slew, which is how the session drives the clock port, and keeps the
 table's dependence on the slew. The negative-unate paths of ``tck`` reach other
 sinks and are removed. At zero clock slew the tables give 442.1 and 502.8 ps
-at SS and 242.6 and 276.4 ps at FF for ``clk_core``. The figures above are
+at SS, 315.3 and 359.1 ps at TT and 242.6 and 276.4 ps at FF for
+``clk_core``. The figures above are
 taken through the wrapper's clock driver, whose wire on route 12 is 11.9 fF
 (22.9 ps at SS), and so are sign-off's. The chip must clock the registers that
 face the cluster's ports at the mean of the two paths after the cluster's
@@ -845,9 +947,25 @@ of their corner. ``rst_n`` is bounded by ``set_max_delay
 arc credited the clock's insertion (367 ps optimistic at SS). Its arc now
 comes from a model written with ideal clocks.
 
-The outputs are about 63 ps pessimistic at SS and 34 ps at FF. The models
-already carry the constraints' 5% derate, and the chip's derate
+The outputs are about 63 ps pessimistic at SS, 45 ps at TT and 34 ps at FF.
+The models already carry the constraints' 5% derate, and the chip's derate
 applies to their arcs a second time.
+
+Sign-off also times every mode at TT, with the kit's TT libraries, the lanes'
+typical view and its own TT extraction, and records the worst slack, so the
+typical model is held to sign-off as the other two are. Sign-off writes one
+extraction a level and copies it for each corner, because the kit gives one
+set of RC rules, so the TT reference rests on the same parasitics as the SS
+and FF ones. The SRAM views are typical only and serve every corner. Every
+port is registered, so no port path runs through a macro, and the figures
+above do not rest on them. At TT the netlist session gives 228.7 ps of setup
+slack where sign-off recorded 229.1 ps, on the same path from
+``m_axis_tready``. The two sessions take different registers as the
+reference of ``clk_core`` (``u_ingress.beat_data_q[7][45]`` and
+``g_buffer[3].u_payload_buffer.next_q[9][1]``), whose arrivals on that path
+differ by 0.4 ps. Why the choice differs was not traced. It is not the
+sequential libraries, since the session gives the same figure with the copies
+that sign-off reads. Hold at TT agrees within 0.1 ps.
 
 Written SDC
 ~~~~~~~~~~~
@@ -981,7 +1099,7 @@ These limits apply to the views:
 
 * The Liberty models were written in ``func`` only, so ``lanes_off`` and
   ``shift`` must be timed on the netlist. They were not used in a full-chip
-  context, and the typical models were not checked.
+  context.
 * The LEF abstract was held to the routed database, not to the GDS.
 * The written SDC files fix each port's reference to the clock's mean arrival
   at the registers of that database at SS, so they belong to it alone.

@@ -1154,6 +1154,146 @@ shift simulation of the final netlists passes a pattern through all twenty
 chains (``runs/make_signoff.rst``). The lengths move with
 the flop count.
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that a fault found after the base
+layers are made can be fixed in metal alone. A group holds two plain flops,
+two 2-input NAND gates, two 2-input NOR gates, two inverters, a buffer, an
+AOI and an OAI gate and a tie cell of each polarity, 13 cells with 1.44 um2
+of area. Each kind is the size that both netlists use most, and the flop is
+``DFFHQNx1``, to which synthesis maps every register, rather than a scan flop.
+
+.. list-table:: Spare group cells and their use in the synthesized netlists of release 1.1
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - in a group
+     - lane netlist
+     - top netlist
+   * - flop
+     - ``DFFHQNx1_ASAP7_75t_R``
+     - 2
+     - 5,850
+     - 16,370
+   * - NAND2
+     - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - 271
+     - 582
+   * - NOR2
+     - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - 203
+     - 879
+   * - inverter
+     - ``INVx1_ASAP7_75t_R``
+     - 2
+     - 4,938
+     - 14,093
+   * - buffer
+     - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - 820 (routed)
+     - 5,245 (routed)
+   * - AOI
+     - ``AOI21x1_ASAP7_75t_R``
+     - 1
+     - 25
+     - 162
+   * - OAI
+     - ``OAI22x1_ASAP7_75t_R``
+     - 1
+     - 982
+     - 3,298
+   * - ties
+     - ``TIEHIx1_ASAP7_75t_R``, ``TIELOx1_ASAP7_75t_R``
+     - 1 each
+     - 
+     - 
+
+The buffer counts are those of the routed netlists, since synthesis places
+few buffers and repair adds the rest.
+
+The groups stand at the points of a square grid that starts half a pitch
+inside the core's lower-left corner. A point is used where one cell row holds
+the whole group (5.35 um) around it, so points over macros, halos, the lanes
+and the channels are left out. The pitch sets the spare area at about 2% of
+each level's standard-cell area, and the reach follows from it.
+
+.. list-table:: Spare grids
+   :header-rows: 1
+
+   * - level
+     - pitch
+     - groups
+     - cells
+     - area
+     - share of the synthesized cell area
+     - goal for the distance to a group
+   * - ``pme_lane``
+     - 12.69 um
+     - 59
+     - 767
+     - 85.2 um2
+     - 2.2% of 3,952 um2
+     - 25 um
+   * - ``pme_cluster``
+     - 12.15 um
+     - 134
+     - 1,742
+     - 193.4 um2
+     - 2.1% of 9,195 um2
+     - 40 um
+
+Within open rows no cell is farther from a group centre than half the
+diagonal of a grid square (9.0 um in the lane and 8.6 um in the top). Next
+to macros, the farthest cells lie where grid points fall on the macros; the
+spare check measures the largest distance on each routed layout (see
+Verification). A spare that joins a path adds a wire out to it and back, so
+twice that distance. At the slow corner, a ``NAND2x1`` driving 50 um of
+signal wire (twice the lane's goal) adds 67 ps to its delay, and 80 um (twice
+the top's goal) adds 103 ps, against a 1,111 ps cycle. The lane's and the
+top's sign-off setup slack is about 85 and 95 ps, so a spare at the goal
+distance can serve most paths without other changes, and a spare at the
+measured distance serves nearly every path.
+
+The groups are made after global placement, put at their points, legalised
+with the other cells and locked, so no later stage moves them. The gates and
+ties are kept from repair, which therefore neither resizes nor removes them.
+The flops are left free for the clock tree builder, which connects their
+clocks, so a spare flop used later is already balanced on the tree. All
+spare inputs are tied low through the group's ``TIELO`` cell, the outputs are
+open and the ``TIEHI`` cell is free. Every spare instance name starts with
+``spare_`` and names its group (``spare_g012_nand2x11`` is the second NAND2
+of group 12). Scan swapping and chain stitching skip ``spare_*``, so the chain
+lengths are those of the logic alone, and the floorplan check fails on a
+spare that is found on a chain. The floorplan adds the planned spare area to
+the area that sizes the lane's core and the top's spine, so the lane stays
+at its 52% utilization.
+
+Version field
+-------------
+
+The IDCODE is ``32'h1a7c0001``: version 1 in bits 31:28, part number
+``16'ha7c0`` in bits 27:12, manufacturer identity 0 in bits 11:1 and bit 0
+set (IEEE 1149.1). A constant tie cell would be folded by synthesis into the
+gates in front of the data register, so each version bit enters through a
+kept cell pair in ``pme_version_bit``. A tie cell of the bit's value feeds one
+input of an ``AND2x2`` gate (``u_tap.g_version[i].u_bit.u_gate``, bit 28 +
+i), whose other input is the Capture-DR select of IDCODE, so the gate is
+live and stays. After placement, a tie of the other polarity,
+``spare_version_<bit>``, is placed beside each gate.
+
+A new version is made in metal alone. For each bit that changes, the gate's
+``B`` input is disconnected from its own tie and connected to the output of
+``spare_version_<bit>``. No cell is added, moved or removed. ``make
+version-metal`` shows this on copies of the final top netlist, rewired to
+version 2 (bits 28 and 29 moved) and to version 14 (all four bits moved), and
+the IDCODE case passes on each with the new version and on the released
+netlist with version 1.
+
 Verification
 ------------
 

@@ -25,34 +25,39 @@ view_session = VIEW_KIND=$(1) VIEW_LEVEL=$(2) VIEW_MODE=$(3) VIEW_CORNER=$(4) VI
 	> $(VIEW_WORK)/timing/$(1).$(2).$(3).$(4).log 2>&1 \
 	|| { echo "FAIL $(1) $(2) $(3) $(4): see $(VIEW_WORK)/timing/$(1).$(2).$(3).$(4).log"; grep "VIEW FAIL" $(VIEW_WORK)/timing/$(1).$(2).$(3).$(4).log; exit 1; }
 
-# the slow and the fast session side by side; the recipe fails if either did
+# the sessions of each corner side by side, $(call view_corners,COMMAND,NAME,CORNERS);
+# the recipe fails if any did
+VIEW_KITS := slow:SS typical:TT fast:FF
+view_kit = $(lastword $(subst :, ,$(filter $(1):%,$(VIEW_KITS))))
+
 define view_corners
 	@mkdir -p $(VIEW_WORK)/timing
-	@for corner in slow fast; do \
-		kit=$$([ $$corner = slow ] && echo SS || echo FF); \
+	@for pair in $(foreach corner,$(3),$(corner):$(call view_kit,$(corner))); do \
+		corner=$${pair%:*}; kit=$${pair#*:}; \
 		( $(1) ) > $(VIEW_WORK)/timing/$(2).$$corner.out 2>&1 & \
 	done; \
 	status=0; \
 	for job in $$(jobs -p); do wait $$job || status=1; done; \
-	cat $(VIEW_WORK)/timing/$(2).slow.out $(VIEW_WORK)/timing/$(2).fast.out; \
+	cat $(foreach corner,$(3),$(VIEW_WORK)/timing/$(2).$(corner).out); \
 	exit $$status
 endef
 
-# the top's timing view as a black box, and the netlist with sign-off's parasitics, port group
-# by port group at SS and FF in func
+# the top's timing view of each corner as a black box, and the netlist with sign-off's
+# parasitics of that corner, port group by port group in func
+LIBERTY_CORNERS ?= slow typical fast
+
 liberty-check:
-	$(call check_inputs,$(VIEW_TOP_VIEWS)/pme_cluster_slow.lib $(VIEW_TOP_VIEWS)/pme_cluster_fast.lib \
-		$(VIEW_TOP_VIEWS)/pme_cluster.v $(VIEW_LANE_VIEWS)/pme_lane_slow.lib $(VIEW_LANE_VIEWS)/pme_lane_fast.lib \
-		$(VIEW_SIGNOFF_TOP)/layout/final.v $(VIEW_SIGNOFF_TOP)/parasitics/SS.spef \
-		$(VIEW_SIGNOFF_TOP)/parasitics/FF.spef $(VIEW_SIGNOFF_TOP)/report.json)
+	$(call check_inputs,$(VIEW_TOP_VIEWS)/pme_cluster.v $(VIEW_SIGNOFF_TOP)/layout/final.v $(VIEW_SIGNOFF_TOP)/report.json \
+		$(foreach corner,$(LIBERTY_CORNERS),$(VIEW_TOP_VIEWS)/pme_cluster_$(corner).lib $(VIEW_LANE_VIEWS)/pme_lane_$(corner).lib \
+		$(VIEW_SIGNOFF_TOP)/parasitics/$(call view_kit,$(corner)).spef))
 	@rm -f $(VIEW_WORK)/timing/model.pme_cluster.* $(VIEW_WORK)/timing/flat.pme_cluster.*
 	$(call view_corners,$(call view_session,model,pme_cluster,func,$$corner,constraints/pme_cluster.sdc,\
 		VIEW_MODEL=$(VIEW_TOP_VIEWS)/pme_cluster_$$corner.lib VIEW_NETLIST=$(VIEW_TOP_VIEWS)/pme_cluster.v) \
 		&& $(call view_session,flat,pme_cluster,func,$$corner,constraints/pme_cluster.sdc,\
 		VIEW_NETLIST=$(VIEW_SIGNOFF_TOP)/layout/final.v VIEW_SPEF=$(VIEW_SIGNOFF_TOP)/parasitics/$$kit.spef \
-		VIEW_LANE_LIB=$(VIEW_LANE_VIEWS)/pme_lane_$$corner.lib),liberty)
+		VIEW_LANE_LIB=$(VIEW_LANE_VIEWS)/pme_lane_$$corner.lib),liberty,$(LIBERTY_CORNERS))
 	python3 scripts/view_tables.py liberty --results $(VIEW_WORK)/timing --report $(VIEW_SIGNOFF_TOP)/report.json \
-		--margin $(LIBERTY_MARGIN) --out $(VIEW_TABLES)
+		--corners $(LIBERTY_CORNERS) --margin $(LIBERTY_MARGIN) --out $(VIEW_TABLES)
 
 # each written constraint file on the final netlist with sign-off's parasitics, against
 # sign-off's figures of its mode and corner
@@ -73,8 +78,8 @@ sdc-check:
 		VIEW_LANE_LIB=$(VIEW_LANE_VIEWS)/pme_lane_$$corner.lib); done \
 		&& for mode in $(SDC_LANE_MODES); do \
 		$(call view_session,sdc,pme_lane,$$mode,$$corner,$(VIEW_LANE_VIEWS)/pme_lane_$$mode.sdc,\
-		VIEW_NETLIST=$(VIEW_SIGNOFF_LANE)/layout/final.v VIEW_SPEF=$(VIEW_SIGNOFF_LANE)/parasitics/$$kit.spef); done,sdc)
-	python3 scripts/view_tables.py sdc --results $(VIEW_WORK)/timing --margin $(SDC_MARGIN) \
+		VIEW_NETLIST=$(VIEW_SIGNOFF_LANE)/layout/final.v VIEW_SPEF=$(VIEW_SIGNOFF_LANE)/parasitics/$$kit.spef); done,sdc,slow fast)
+	python3 scripts/view_tables.py sdc --results $(VIEW_WORK)/timing --corners slow fast --margin $(SDC_MARGIN) \
 		--other-margin $(SDC_FAST_MARGIN) --out $(VIEW_TABLES) \
 		--levels pme_cluster:$(subst $(space),$(comma),$(SDC_TOP_MODES)):$(VIEW_SIGNOFF_TOP)/report.json \
 		pme_lane:$(subst $(space),$(comma),$(SDC_LANE_MODES)):$(VIEW_SIGNOFF_LANE)/report.json

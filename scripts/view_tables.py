@@ -7,7 +7,7 @@ import json
 import os
 import sys
 
-CORNERS = {"slow": "SS", "fast": "FF"}
+CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
 GROUPS = ["s_axis_inputs", "s_axis_tready", "m_axis_outputs", "m_axis_tready", "pwr", "jtag", "rst_n"]
 
 
@@ -62,7 +62,7 @@ def liberty(arguments):
     faults = []
     rows = []
     insertion_rows = []
-    for corner in CORNERS:
+    for corner in arguments.corners:
         model = read_results(os.path.join(arguments.results, f"model.pme_cluster.func.{corner}.csv"))
         flat = read_results(os.path.join(arguments.results, f"flat.pme_cluster.func.{corner}.csv"))
 
@@ -113,7 +113,7 @@ def sdc(arguments):
     for entry in arguments.levels:
         level, modes, report = entry.split(":")
         for mode in modes.split(","):
-            for corner in CORNERS:
+            for corner in arguments.corners:
                 written = read_results(os.path.join(arguments.results, f"sdc.{level}.{mode}.{corner}.csv"))
                 row = [level, mode, CORNERS[corner]]
                 for check in ("setup", "hold"):
@@ -152,6 +152,7 @@ def main():
     parser.add_argument("kind", choices=["liberty", "sdc", "lef"])
     parser.add_argument("--results", help="folder of the timing sessions' figures")
     parser.add_argument("--report", help="sign-off's report.json of the top")
+    parser.add_argument("--corners", nargs="+", choices=list(CORNERS), default=["slow", "fast"])
     parser.add_argument("--levels", nargs="*", default=[], help="LEVEL:MODE,MODE:REPORT")
     parser.add_argument("--tables", nargs="*", default=[])
     parser.add_argument("--margin", type=float, default=5.0, help="difference allowed (ps)")

@@ -2,7 +2,7 @@ source flow/common/platform.tcl
 
 # one session a view: VIEW_KIND is model (the timing view as a black box), flat (the
 # netlist with sign-off's parasitics and the source constraints) or sdc (the same with
-# a written constraint file); VIEW_CORNER is slow or fast
+# a written constraint file); VIEW_CORNER is slow, typical or fast
 set kind $::env(VIEW_KIND)
 set level $::env(VIEW_LEVEL)
 set mode $::env(VIEW_MODE)
@@ -10,7 +10,7 @@ set corner $::env(VIEW_CORNER)
 set sdc $::env(VIEW_SDC)
 set out $::env(VIEW_OUT)
 set ::env(SIGNOFF_MODE) $mode
-set kit [dict get {slow SS fast FF} $corner]
+set kit [dict get {slow SS typical TT fast FF} $corner]
 
 proc fail {message} {
   puts "VIEW FAIL $::kind $::level $::mode $::corner: $message"
@@ -71,7 +71,7 @@ if {$kind eq "model"} {
   if {[llength $ports] == 0} {
     fail "no ports of $level in $::env(VIEW_NETLIST)"
   }
-  set wrapper_file $out/${level}_wrapper.v
+  set wrapper_file $out/${level}_${corner}_wrapper.v
   set wrapper [open $wrapper_file w]
   puts $wrapper "module ${level}_view ([join [lmap port $ports { lindex $port 2 }] {, }]);"
   foreach port $ports {
