@@ -1249,15 +1249,15 @@ each level's standard-cell area, and the reach follows from it.
 
 Within open rows no cell is farther from a group centre than half the
 diagonal of a grid square (9.0 um in the lane and 8.6 um in the top). Next
-to macros, the farthest cells lie where grid points fall on the macros; the
-spare check measures the largest distance on each routed layout (see
-Verification). A spare that joins a path adds a wire out to it and back, so
+to macros, the farthest cells lie where grid points fall on the macros.
+``make spare-check`` measures the largest distance on each routed layout,
+15.06 um in the lane and 15.10 um in the top in release 1.2. A spare that joins a path adds a wire out to it and back, so
 twice that distance. At the slow corner, a ``NAND2x1`` driving 50 um of
 signal wire (twice the lane's goal) adds 67 ps to its delay, and 80 um (twice
-the top's goal) adds 103 ps, against a 1,111 ps cycle. The lane's and the
-top's sign-off setup slack is about 85 and 95 ps, so a spare at the goal
-distance can serve most paths without other changes, and a spare at the
-measured distance serves nearly every path.
+the top's goal) adds 103 ps, against a 1,111 ps cycle. At the measured 15 um,
+30 um of wire adds 42 ps. These figures are the wire's load in the
+kit's slow Liberty with the platform's signal wire capacitance of 0.173 fF/um,
+lumped at the gate's output.
 
 The groups are made after global placement, put at their points, legalised
 with the other cells and locked, so no later stage moves them. The gates and
