@@ -69,8 +69,10 @@ proc insert_spare_groups {group_cells pitch_x pitch_y planned clock_port} {
   set masters [spare_group_masters $group_cells]
   set width [spare_group_width $group_cells]
   set points [spare_grid_points $pitch_x $pitch_y $width]
+  # a top built on the lane's stand-in outline has other rows, so a count off the plan is
+  # only reported here; the spare check holds the final layouts to the plan
   if {[llength $points] != $planned} {
-    error "spares: the grid of $pitch_x x $pitch_y um holds [llength $points] groups, the plan $planned"
+    puts "spares: the grid of $pitch_x x $pitch_y um holds [llength $points] groups, not the planned $planned"
   }
   set clock [[$block findBTerm $clock_port] getNet]
   if {$clock eq "NULL"} {
