@@ -29,6 +29,58 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 
+# the core's M5 straps cross the macros wherever the core grid puts them, and one that
+# lies over a macro's pin edge drops M4 vias onto its supply bars 27 nm from the signal
+# pins (M4.S.2 asks 40), so vias to M4 near a macro's signal pins are taken out again;
+# every bar keeps the vias of the straps further in
+set gap [dbu $macro_pin_clearance]
+set bands {}
+foreach inst [[block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set boxes {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      lappend boxes [$iterm getBBox]
+    }
+  }
+  if {[llength $boxes] > 0} {
+    lappend bands [list \
+      [expr {[tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]] - $gap}] \
+      [expr {[tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]] - $gap}] \
+      [expr {[tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]] + $gap}] \
+      [expr {[tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]] + $gap}]]
+  }
+}
+set removed 0
+foreach net_name [list $power_net $ground_net] {
+  foreach swire [[[block] findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} {
+        continue
+      }
+      set via [$sbox getTechVia]
+      if {$via eq "NULL"} {
+        set via [$sbox getBlockVia]
+      }
+      if {[[$via getBottomLayer] getName] ne "M4"} {
+        continue
+      }
+      set box [$sbox getBox]
+      foreach band $bands {
+        lassign $band x0 y0 x1 y1
+        if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+          odb::dbSBox_destroy $sbox
+          incr removed
+          break
+        }
+      }
+    }
+  }
+}
+puts "pdn: $removed vias to M4 taken out beside macro signal pins"
+
 # every supply pin of every instance on its net
 set open 0
 foreach inst [[block] getInsts] {

@@ -32,6 +32,8 @@ set m6_strap_width 0.288
 set m6_strap_spacing 0.096
 set m6_strap_pitch 5.4
 set via_cut_pitch 0.078
+# room between a macro's signal pins and the nearest supply via to its M4 bars
+set macro_pin_clearance 0.1
 
 # spare cells (specification, Spare cells): the netlist's most used plain flop, NAND2,
 # NOR2, inverter, buffer, AOI and OAI, and a tie of each polarity, in groups at the
