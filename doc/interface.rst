@@ -568,6 +568,9 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register.
      - ``4'hf`` and all others
      - 1 bit
 
+The IDCODE's version field (bits 31:28) is 1 and can be changed in metal alone
+(``doc/specification.rst``, JTAG version field).
+
 Scan
 ----
 

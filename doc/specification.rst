@@ -1025,7 +1025,7 @@ columns of lanes is at most 12 um wide. Ingress pins are on the die's west
 edge at the spine and egress pins on the east edge. The spine holds each
 payload buffer next to its lane, the report buffers at the east end near
 egress, the clamps along the lanes' pin rows, and the rest of the top. The
-die is at most 2 x 150 + 12 = 312 um wide, and 2 x 148.34 + 5.45 = 302.13 um
+die is at most 2 x 150 + 12 = 312 um wide, and 2 x 148.93 + 5.72 = 303.59 um
 as built. Its height is two lane heights plus the
 spine, whose height the 84 um payload buffers set.
 
@@ -1068,7 +1068,10 @@ Bumps are on a 50 um pitch. ``VDD_LANE`` bumps lie only over the lanes,
 M1 and M2 rails along the cell rows, M5 straps every 5.4 um over the macros
 and the cells, and M6 straps every 5.4 um outside the reserved bands. The M6
 straps are the lane's supply pins. The macros' supply pins are on M4 and are
-joined from the M5 straps. The top adds straps on M7, M8 and M9, joins the
+joined from the M5 straps. A strap that crosses a macro next to its pin edge
+would put vias 27 nm from the signal pins (M4.S.2 asks 40 nm), so no via to
+M4 is kept within 0.1 um of a macro's signal pins. Each supply bar keeps the
+vias of the straps further in. The top adds straps on M7, M8 and M9, joins the
 lanes' M6 pins from M7, and is fed at the bump sites on M9.
 
 In the layout a lane's current enters the top's grid through every V6 via
@@ -1138,21 +1141,23 @@ rest of the TAP.
 ``pwr_iso_en`` is held low through scan test, so the clamps pass the lanes'
 chains.
 
-.. list-table:: Chains of route 12
+.. list-table:: Chains of route 13
    :header-rows: 1
 
    * - chains
      - flops
    * - top, 0 to 3
-     - 4,090, 4,091, 4,090, 4,091
+     - 4,090, 4,090, 4,090, 4,091
    * - each lane, 4 + 4 x lane + k for k = 0 to 3
      - 1,473, 1,474, 1,473, 1,474
 
 A lane's chain enters from the top's ``scan_in`` pin and leaves through its
 clamp to ``scan_out``, so its length is that of the lane's own part. A scan
 shift simulation of the final netlists passes a pattern through all twenty
-chains (``runs/make_signoff.rst``). The lengths move with
-the flop count.
+chains (``runs/make_signoff_3.rst``). The lengths move with
+the flop count. Route 13 has one top flop fewer than route 12, because
+synthesis no longer keeps ``u_ingress.ctx_q[3]``; sign-off's equivalence and
+RTL checks pass on that netlist. The spare flops are on no chain.
 
 Spare cells
 -----------
@@ -1273,8 +1278,8 @@ spare that is found on a chain. The floorplan adds the planned spare area to
 the area that sizes the lane's core and the top's spine, so the lane stays
 at its 52% utilization.
 
-Version field
--------------
+JTAG version field
+------------------
 
 The IDCODE is ``32'h1a7c0001``: version 1 in bits 31:28, part number
 ``16'ha7c0`` in bits 27:12, manufacturer identity 0 in bits 11:1 and bit 0
@@ -1350,7 +1355,7 @@ Sizes and margins
      - 48,000
    * - ``pme_cluster`` own
      - 62,000
-     - 61,529 at synthesis
+     - 61,368 at synthesis
      - 6
      - 96,000
    * - total
@@ -1408,8 +1413,9 @@ that account for the storage are these:
      - 150 x 135 = 20,250 um2 at 52%
      - 10,530 um2 of cells, taps and macros, of which the macros take
        4 x 1,404.5 + 361.2 = 5,979 um2, leaving 4,551 um2, or 0.19 um2 a
-       cell for 24,000 cells. The routed lane is 148.34 x 133.65 um,
-       19,825 um2 against the goal of at most 20,500 um2, at 53.67%
+       cell for 24,000 cells. The routed lane is 148.93 x 134.19 um,
+       19,985 um2 against the goal of at most 20,500 um2, at 53.65% with
+       its 59 spare groups
    * - peak throughput
      - 6.94 bytes a cycle
      - 16 / 6.94 = 2.3 by the steps, 15.08 / 6.94 = 2.17 measured
@@ -1427,10 +1433,10 @@ that account for the storage are these:
      - 48,000 / 23,648 = 2.03
    * - top cells
      - 96,000 in sign-off
-     - 96,000 / 61,529 = 1.56
+     - 96,000 / 61,368 = 1.56
    * - SLVT share
      - at most 28% of cells
-     - 2.13% in the routed lane, 0.05% in the routed top (route 12)
+     - 0.14% in the routed lane, 2.28% in the routed top (route 13)
    * - channel between lane columns
      - at most 12 um
-     - 5.454 um as placed
+     - 5.724 um as placed

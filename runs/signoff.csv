@@ -14,19 +14,19 @@ pme_cluster,bench_peak_bytes_per_cycle,15.08
 pme_cluster,bench_peak_bytes_per_cycle_window_cycles,4301
 pme_cluster,bench_retry_bytes_per_cycle,7.82
 pme_cluster,bench_retry_bytes_per_cycle_window_cycles,6521
-pme_cluster,cell_area_um2,11565.1
-pme_cluster,core_area_um2,32793.2
-pme_cluster,die_area_um2,114205
+pme_cluster,cell_area_um2,11496.8
+pme_cluster,core_area_um2,33279.3
+pme_cluster,die_area_um2,115412
 pme_cluster,excepted_endpoints,216
 pme_cluster,exceptions,9
-pme_cluster,hold_slack_ns,0.015624
+pme_cluster,hold_slack_ns,0.009573
 pme_cluster,max_delays_ns,1.111
 pme_cluster,period_ns,1.111
-pme_cluster,power_mw,205.783
-pme_cluster,setup_slack_ns,0.094957
-pme_cluster,synth_cells,61529
-pme_cluster,timed_endpoints,104386
-pme_cluster,wire_length_um,796829
+pme_cluster,power_mw,207.144
+pme_cluster,setup_slack_ns,0.084488
+pme_cluster,synth_cells,61368
+pme_cluster,timed_endpoints,104380
+pme_cluster,wire_length_um,790818
 pme_lane,bench_cycles,11731
 pme_lane,bench_lane_bytes_per_cycle,3.87
 pme_lane,bench_lane_bytes_per_cycle_window_cycles,3487
@@ -36,15 +36,15 @@ pme_lane,bench_lane_midtuple_bytes_per_cycle,3.22
 pme_lane,bench_lane_midtuple_bytes_per_cycle_window_cycles,1613
 pme_lane,bench_lane_retry_bytes_per_cycle,1.91
 pme_lane,bench_lane_retry_bytes_per_cycle_window_cycles,3312
-pme_lane,cell_area_um2,4253.31
-pme_lane,core_area_um2,19220.9
-pme_lane,die_area_um2,19825.4
+pme_lane,cell_area_um2,4333.77
+pme_lane,core_area_um2,19378.3
+pme_lane,die_area_um2,19985.2
 pme_lane,excepted_endpoints,0
 pme_lane,exceptions,1
-pme_lane,hold_slack_ns,0.010191
+pme_lane,hold_slack_ns,0.011123
 pme_lane,period_ns,1.111
-pme_lane,power_mw,36.7575
-pme_lane,setup_slack_ns,0.084476
+pme_lane,power_mw,37.0948
+pme_lane,setup_slack_ns,0.070894
 pme_lane,synth_cells,23648
 pme_lane,timed_endpoints,25106
-pme_lane,wire_length_um,224396
+pme_lane,wire_length_um,228565
