@@ -13,7 +13,9 @@ Both levels are signed off. The chains, bumps and spare cells below are those
 of the ``make signoff`` run of commit ``b5a458e`` from an empty build folder
 (route 13 of the top, the release 1.2 candidate, SIGNOFF PASS at both levels).
 The hand-off view tables still come from route 12 of release 1.1 (commit
-``748be28``), since the views of route 13 have not been built and checked yet.
+``748be28``). The views of route 13 were built and passed ``make view-checks``,
+with the Liberty models at most 0.5 ps optimistic (``runs/make_signoff_3.rst``),
+but their tables have not been copied here yet.
 
 Supplies
 --------

@@ -170,5 +170,25 @@ A rebuild of both layouts at ``d200369`` in another fresh clone passed
    base pme_lane matches the record: 76715 instances, sha256 a83dbf6509a28630d06456e25d6f3a2d0637e733a2977f5c51d7c8b91eb97830
    base pme_cluster matches the record: 175787 instances, sha256 04b27aea368bd7fdc8e116045e76085205530391d38566e960e06ee3df57b7c4
 
-Not run on this build yet: ``make handoff``, ``make view-checks`` and the
-sign-off command's ``--release`` runs.
+Not run on this build yet: the sign-off command's ``--release`` runs.
+
+Hand-off views
+--------------
+
+After the run, the clone was brought forward to ``3c9df7d`` (records only) and
+``make handoff`` and ``make view-checks`` (two threads a session) ran on the same
+build in 13 minutes, with no layout stage run again:
+
+.. code-block:: text
+
+   LEF PASS pme_cluster
+   LEF PASS pme_lane
+   lef: 0 faults
+   liberty: 0 faults
+   sdc: 0 faults
+   4 passed, 0 failed
+
+The Liberty models of ``pme_cluster`` are at most 0.5 ps optimistic in any port
+group at SS, TT and FF (``m_axis_tready`` hold), against the limit of 5 ps; every
+other group is pessimistic or exact. The tables of ``doc/integration.rst`` are
+still those of route 12.
