@@ -170,7 +170,16 @@ A rebuild of both layouts at ``d200369`` in another fresh clone passed
    base pme_lane matches the record: 76715 instances, sha256 a83dbf6509a28630d06456e25d6f3a2d0637e733a2977f5c51d7c8b91eb97830
    base pme_cluster matches the record: 175787 instances, sha256 04b27aea368bd7fdc8e116045e76085205530391d38566e960e06ee3df57b7c4
 
-Not run on this build yet: the sign-off command's ``--release`` runs.
+The lane's release run followed at ``33acecd`` (records and documents only since
+``b5a458e``), in 17 minutes:
+
+.. code-block:: text
+
+   signoff run signoff/pme_lane.toml --release -j 8 --out build/signoff_release_lane
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS pme_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Not run on this build yet: the top's ``--release`` run.
 
 Hand-off views
 --------------

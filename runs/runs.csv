@@ -34,3 +34,4 @@ release_lane_2,pme_lane,release run,84.5,0.0,0.0,10.2,0,0,4253.3,53.67,release_1
 release_top_2,pme_cluster,release run,95.0,0.0,0.0,15.6,0,0,11565.1,85.83,release_1_1.rst
 lane_make_signoff_3,pme_lane,signed off,70.9,0.0,0.0,11.1,0,0,4333.8,53.65,make_signoff_3.rst
 top_route_13,pme_cluster,signed off,84.5,0.0,0.0,9.6,0,0,11496.8,85.43,make_signoff_3.rst
+release_lane_3,pme_lane,release run,70.9,0.0,0.0,11.1,0,0,4333.8,53.65,make_signoff_3.rst
