@@ -1,7 +1,8 @@
 include tools/checks.mk
 
 .PHONY: flat-timing flat-correlation clamp-check upf-check ir-check bump-check target-check xcheck xcheck-lane xcheck-top power-cycle \
-	scan-shift own-checks loss-table spare-check spare-check-faults version-metal version-metal-faults
+	scan-shift own-checks loss-table spare-check spare-check-faults version-metal version-metal-faults \
+	version-select-proof version-select-proof-faults
 
 THREADS ?= 4
 CHECK_TIMEOUT ?= 1800
@@ -257,6 +258,37 @@ version-metal-faults: $(CHECK_DIR)/kit_flavours.v
 	cat $(VERSION_DIR)/dropped_cell.log
 	@grep -q "^version_metal: FAIL .*no spare tie $(VERSION_FAULT_CELL)$$" $(VERSION_DIR)/dropped_cell.log \
 		|| { echo "FAIL version-metal-faults: the missing $(VERSION_FAULT_CELL) was not named"; exit 1; }
+
+# a mutant of the cluster bench that no test can kill: bit 28's version gate with its
+# select held at 1, proved equal to the TAP's RTL; held at 0 it reads another version
+# and must be found unequal
+TAP_RTL := rtl/pme_pkg.sv rtl/pme_sync.sv rtl/pme_sync_async.sv rtl/pme_version_bit.sv
+TAP_RESET := trst_n: 0, rst: 1
+TAP_CLOCKS := tck clk_core
+MUTANT_DIR := $(CHECK_DIR)/mutants
+
+# bit 28's select held at a level in a copy of the TAP: $(call select_mutant,LEVEL,DIR)
+select_mutant = mkdir -p $(2) && sed "s/\.select(capture_idcode),/.select(i == 0 ? 1'b$(1) : capture_idcode),/" \
+	rtl/pme_tap.sv > $(2)/pme_tap.sv && ! cmp -s rtl/pme_tap.sv $(2)/pme_tap.sv \
+	|| { echo "FAIL: the select of the version gate was not found in rtl/pme_tap.sv"; exit 1; }
+
+version-select-proof:
+	@$(call select_mutant,1,$(MUTANT_DIR)/select_high)
+	$(call mutant_equivalence,pme_tap,$(TAP_RTL) rtl/pme_tap.sv,$(TAP_RTL) $(MUTANT_DIR)/select_high/pme_tap.sv,$(MUTANT_DIR)/select_high/proof,$(TAP_RESET),$(TAP_CLOCKS))
+	@test "$$(cat $(MUTANT_DIR)/select_high/proof/rtl.status)" = 0 \
+		|| { echo "FAIL version-select-proof: the TAP's netlist was not proved equal to its RTL"; exit 1; }
+	@test "$$(cat $(MUTANT_DIR)/select_high/proof/mutant.status)" = 0 \
+		|| { echo "FAIL version-select-proof: the mutant was not proved equal to the RTL"; exit 1; }
+	@echo "version-select-proof: the select held at 1 is equal to the RTL from the reset"
+
+version-select-proof-faults:
+	@$(call select_mutant,0,$(MUTANT_DIR)/select_low)
+	$(call mutant_equivalence,pme_tap,$(TAP_RTL) rtl/pme_tap.sv,$(TAP_RTL) $(MUTANT_DIR)/select_low/pme_tap.sv,$(MUTANT_DIR)/select_low/proof,$(TAP_RESET),$(TAP_CLOCKS))
+	@test "$$(cat $(MUTANT_DIR)/select_low/proof/rtl.status)" = 0 \
+		|| { echo "FAIL version-select-proof-faults: the TAP's netlist was not proved equal to its RTL"; exit 1; }
+	@test "$$(cat $(MUTANT_DIR)/select_low/proof/mutant.status)" = 1 \
+		|| { echo "FAIL version-select-proof-faults: the select held at 0 was not found unequal"; exit 1; }
+	@echo "version-select-proof-faults: the select held at 0 is found unequal, as it must be"
 
 own-checks:
 	@passed=0; failed=0; \
