@@ -172,7 +172,8 @@ ci-lock-top:
 
 # continuous integration: every step runs, and the last line counts them
 CI_STEPS ?= tool-versions lock-lane ci-lock-top synth place cell-check lane-checks lane-checks-faults \
-	lane-equivalence early-lane top-early floorplan-check floorplan-check-faults
+	lane-equivalence early-lane top-early floorplan-check floorplan-check-faults \
+	version-select-proof version-select-proof-faults
 
 ci:
 	@passed=0; failed=0; \
