@@ -9,13 +9,10 @@ but their clock, reset, test and power-controller connections, which the chip
 provides to each. Port fields and protocols are given in
 ``doc/interface.rst``, and the design in ``doc/specification.rst``.
 
-Both levels are signed off. The chains, bumps and spare cells below are those
-of the ``make signoff`` run of commit ``b5a458e`` from an empty build folder
-(route 13 of the top, the release 1.2 candidate, SIGNOFF PASS at both levels).
-The hand-off view tables still come from route 12 of release 1.1 (commit
-``748be28``). The views of route 13 were built and passed ``make view-checks``,
-with the Liberty models at most 0.5 ps optimistic (``runs/make_signoff_3.rst``),
-but their tables have not been copied here yet.
+Both levels are signed off. The chains, bumps, spare cells and hand-off view
+tables below are those of the ``make signoff`` run of commit ``b5a458e`` from an
+empty build folder (route 13 of the top, the release 1.2 candidate, SIGNOFF PASS
+at both levels).
 
 Supplies
 --------
@@ -622,7 +619,7 @@ written SDC files of both levels to the routed databases and to sign-off
      - ``pme_cluster.gds``
      - ``make top-gds``, the routed ECO database streamed with the kit's
        cells and the lanes' layout merged, copied by ``make handoff``
-     - sign-off DRC and LVS on route 12, the DRC on 236 of the 1,178 windows
+     - sign-off DRC and LVS on route 13, the DRC on 242 of the 1,209 windows
    * - LEF abstract
      - ``pme_cluster.lef``
      - ``write_abstract_lef`` in the slow session, with its pins as written
@@ -648,7 +645,7 @@ written SDC files of both levels to the routed databases and to sign-off
    * - netlist
      - ``pme_cluster.v``
      - ``build/pme_cluster/eco.v``, copied
-     - sign-off equivalence on route 12, and ``make clamp-check``,
+     - sign-off equivalence on route 13, and ``make clamp-check``,
        ``make power-cycle`` and ``make scan-shift``
    * - SPEF
      - ``pme_cluster_slow.spef``, ``pme_cluster_typical.spef``,
@@ -680,12 +677,11 @@ written SDC files of both levels to the routed databases and to sign-off
      - ``make ir-check`` against each level's share
 
 The figures below come from the views, databases, netlists, parasitics and
-sign-off reports of the ``make signoff`` run of commit ``748be28`` (route 12),
-with ``make handoff`` and ``make view-checks`` run on that build at commit
-``a7d542f``. The typical model was checked later on the same views and
-sign-off outputs, once ``make liberty-check`` covered it, and that run gave
-the same SS and FF figures. The views of Release 1.0, written before the
-changes described here, fail the Liberty, SDC and LEF checks.
+sign-off reports of the ``make signoff`` run of commit ``b5a458e`` (route 13,
+the release 1.2 candidate) from an empty build folder, with ``make handoff``
+and ``make view-checks`` run on that build at commit ``3c9df7d``. The views of
+Release 1.0, written before the changes described here, fail the Liberty, SDC
+and LEF checks.
 
 Liberty models
 ~~~~~~~~~~~~~~
@@ -723,147 +719,147 @@ the netlist's, so a positive difference is optimistic.
      - FF difference
    * - ``s_axis_*`` inputs
      - setup
-     - 158.2
-     - 165.1
-     - -6.9
-     - 278.1
-     - 285.2
-     - -7.1
-     - 345.7
-     - 352.0
-     - -6.3
+     - 173.3
+     - 180.0
+     - -6.7
+     - 296.8
+     - 302.9
+     - -6.1
+     - 362.5
+     - 367.6
+     - -5.1
    * - ``s_axis_*`` inputs
      - hold
-     - 7.9
-     - 32.9
-     - -25.0
-     - 15.8
-     - 31.2
-     - -15.4
-     - 17.0
-     - 24.7
-     - -7.7
+     - 11.1
+     - 38.1
+     - -27.0
+     - 13.5
+     - 28.7
+     - -15.2
+     - 12.7
+     - 18.2
+     - -5.5
    * - ``s_axis_tready``
      - setup
-     - 130.0
-     - 192.9
-     - -62.9
-     - 273.1
-     - 318.0
-     - -44.9
-     - 349.0
-     - 383.4
-     - -34.4
+     - 102.4
+     - 165.9
+     - -63.5
+     - 241.1
+     - 286.6
+     - -45.5
+     - 317.2
+     - 352.2
+     - -35.0
    * - ``s_axis_tready``
      - hold
-     - 173.0
-     - 235.7
-     - -62.7
-     - 119.5
-     - 164.1
-     - -44.6
-     - 88.7
-     - 122.6
-     - -33.9
+     - 237.7
+     - 300.8
+     - -63.1
+     - 158.2
+     - 203.2
+     - -45.0
+     - 110.4
+     - 145.3
+     - -34.9
    * - ``m_axis_*`` outputs
      - setup
-     - 114.5
-     - 177.4
+     - 105.0
+     - 168.3
+     - -63.3
+     - 245.4
+     - 290.4
+     - -45.0
+     - 322.5
+     - 357.7
+     - -35.2
+   * - ``m_axis_*`` outputs
+     - hold
+     - 92.9
+     - 155.8
      - -62.9
-     - 257.1
-     - 301.6
-     - -44.5
-     - 335.0
-     - 368.8
-     - -33.8
-   * - ``m_axis_*`` outputs
-     - hold
-     - 83.1
-     - 145.9
-     - -62.8
-     - 50.6
-     - 95.3
-     - -44.7
-     - 32.5
-     - 66.6
-     - -34.1
+     - 59.4
+     - 104.5
+     - -45.1
+     - 39.6
+     - 74.7
+     - -35.1
    * - ``m_axis_tready``
      - setup
-     - 96.0
-     - 94.9
-     - +1.1
-     - 228.6
-     - 228.7
-     - -0.1
-     - 294.8
-     - 295.3
-     - -0.5
+     - 84.2
+     - 84.2
+     - +0.0
+     - 216.5
+     - 216.8
+     - -0.3
+     - 283.3
+     - 285.2
+     - -1.9
    * - ``m_axis_tready``
      - hold
-     - 92.5
-     - 91.6
-     - +0.9
-     - 63.4
-     - 63.5
-     - -0.1
-     - 45.0
-     - 46.2
+     - 81.5
+     - 81.0
+     - +0.5
+     - 46.0
+     - 45.5
+     - +0.5
+     - 26.7
+     - 26.5
+     - +0.2
+   * - ``pwr_*``
+     - setup
+     - 163.0
+     - 226.7
+     - -63.7
+     - 306.3
+     - 351.5
+     - -45.2
+     - 381.6
+     - 416.6
+     - -35.0
+   * - ``pwr_*``
+     - hold
+     - 97.3
+     - 97.5
+     - -0.2
+     - 66.3
+     - 66.7
+     - -0.4
+     - 47.2
+     - 47.5
+     - -0.3
+   * - ``jtag_*``
+     - setup
+     - 1784.0
+     - 1805.1
+     - -21.1
+     - 1849.6
+     - 1864.8
+     - -15.2
+     - 1885.7
+     - 1897.4
+     - -11.7
+   * - ``jtag_*``
+     - hold
+     - 79.0
+     - 80.2
      - -1.2
-   * - ``pwr_*``
-     - setup
-     - 138.6
-     - 201.8
-     - -63.2
-     - 301.6
-     - 346.4
-     - -44.8
-     - 392.6
-     - 426.8
-     - -34.2
-   * - ``pwr_*``
-     - hold
-     - 77.8
-     - 86.2
-     - -8.4
-     - 55.0
-     - 55.5
-     - -0.5
-     - 36.8
-     - 37.6
+     - 61.3
+     - 62.2
+     - -0.9
+     - 46.2
+     - 47.0
      - -0.8
-   * - ``jtag_*``
-     - setup
-     - 1773.8
-     - 1802.0
-     - -28.2
-     - 1843.3
-     - 1863.6
-     - -20.3
-     - 1881.3
-     - 1897.2
-     - -15.9
-   * - ``jtag_*``
-     - hold
-     - 116.2
-     - 143.3
-     - -27.1
-     - 94.0
-     - 109.3
-     - -15.3
-     - 74.0
-     - 83.6
-     - -9.6
    * - ``rst_n``
      - setup
-     - 833.0
-     - 843.2
-     - -10.2
-     - 920.0
-     - 929.0
-     - -9.0
-     - 971.9
-     - 977.5
-     - -5.6
+     - 876.8
+     - 888.2
+     - -11.4
+     - 951.8
+     - 956.8
+     - -5.0
+     - 993.5
+     - 997.7
+     - -4.2
 
 .. list-table:: Clock insertion delay (ps)
    :header-rows: 1
@@ -875,51 +871,50 @@ the netlist's, so a positive difference is optimistic.
      - sign-off, mean arrival at the registers
    * - ``clk_core``
      - SS
-     - 484.0 and 547.9
-     - 515.9
-     - 512.5
+     - 433.8 and 496.9
+     - 465.4
+     - 465.0
    * - ``tck``
      - SS
-     - 208.8 and 237.5
-     - 223.1
-     - 222.9
+     - 167.8 and 190.0
+     - 178.9
+     - 175.5
    * - ``clk_core``
      - TT
-     - 340.4 and 386.2
-     - 363.3
-     - 359.8
+     - 313.0 and 358.2
+     - 335.6
+     - 335.4
    * - ``tck``
      - TT
-     - 151.1 and 171.6
-     - 161.3
-     - 161.0
+     - 118.4 and 134.1
+     - 126.2
+     - 122.9
    * - ``clk_core``
      - FF
-     - 258.8 and 294.0
-     - 276.4
-     - 273.2
+     - 243.3 and 278.5
+     - 260.9
+     - 260.7
    * - ``tck``
      - FF
-     - 118.1 and 134.0
-     - 126.1
-     - 125.8
+     - 90.1 and 102.2
+     - 96.1
+     - 92.9
 
 The model's clock tree paths are the early and late arrival of the clock at
 the register that the port budgets count from, which ``at_mean_arrival``
-picks in the session of that corner
-(``g_buffer[3].u_payload_buffer.end_valid_q[3]`` at SS,
-``g_buffer[3].u_payload_buffer.tail_data_q[8][52]`` at TT,
-``g_buffer[3].u_payload_buffer.tail_ctx_q[7][1]`` at FF). ``write_timing_model``
+picks in the session of that corner (``u_ingress.beat_data_q[2][46]`` at SS,
+``g_buffer[1].u_payload_buffer.free_q[4]`` at TT,
+``u_ingress.beat_data_q[1][39]`` at FF). ``write_timing_model``
 spans every sink instead, the lanes' registers among them, so its mean lay
 8.3 ps above the registers' mean arrival at FF on route 11. The session moves
 each table by a constant so that it gives the reference register's arrival at
 zero clock slew, which is how the session drives the clock port, and keeps the
 table's dependence on the slew. The negative-unate paths of ``tck`` reach other
-sinks and are removed. At zero clock slew the tables give 442.1 and 502.8 ps
-at SS, 315.3 and 359.1 ps at TT and 242.6 and 276.4 ps at FF for
-``clk_core``. The figures above are
-taken through the wrapper's clock driver, whose wire on route 12 is 11.9 fF
-(22.9 ps at SS), and so are sign-off's. The chip must clock the registers that
+sinks and are removed. At zero clock slew the tables give 425.4 and 487.2 ps
+at SS, 307.6 and 352.0 ps at TT and 239.6 and 274.2 ps at FF for
+``clk_core``. The figures above are taken through the wrapper's clock driver,
+and so are sign-off's. On route 13 the wire of the ``clk_core`` port is 0.6 fF
+and that of the ``tck`` port 10.5 fF. The chip must clock the registers that
 face the cluster's ports at the mean of the two paths after the cluster's
 clock pin, at its own clock slew. The arcs of the model count from the clock
 pin and are not changed.
@@ -938,10 +933,10 @@ hold at the ``s_axis_*`` inputs at SS. A Liberty pin cannot hold the wire's
 resistance, but its capacitance range gives a least load, which min-delay
 analysis takes. The session sets the low end of each data input's range to
 the near capacitance of the pi model that the timer reduces the net to
-(3.1 fF on ``s_axis_tuser[6]``), which is the least load a driver can see,
-and leaves the high end at the total. The clock pins keep their total. The
-bound holds for any driver, so the inputs are now pessimistic in hold at SS,
-by 25.0 ps at ``s_axis_*`` and 27.1 ps at ``jtag_*``.
+(2.2 fF of 16.4 fF on ``s_axis_tuser[6]`` at SS on route 13), which is the
+least load a driver can see, and leaves the high end at the total. The clock
+pins keep their total. The bound holds for any driver, so the ``s_axis_*``
+inputs are now pessimistic in hold at SS, by 27.0 ps.
 
 The models of Release 1.0 were written on the router's extraction, which
 reaches the timer only through a written SPEF, so they had ideal wires. Their
@@ -952,7 +947,7 @@ of their corner. ``rst_n`` is bounded by ``set_max_delay
 arc credited the clock's insertion (367 ps optimistic at SS). Its arc now
 comes from a model written with ideal clocks.
 
-The outputs are about 63 ps pessimistic at SS, 45 ps at TT and 34 ps at FF.
+The outputs are about 63 ps pessimistic at SS, 45 ps at TT and 35 ps at FF.
 The models already carry the constraints' 5% derate, and the chip's derate
 applies to their arcs a second time.
 
@@ -963,21 +958,23 @@ extraction a level and copies it for each corner, because the kit gives one
 set of RC rules, so the TT reference rests on the same parasitics as the SS
 and FF ones. The SRAM views are typical only and serve every corner. Every
 port is registered, so no port path runs through a macro, and the figures
-above do not rest on them. At TT the netlist session gives 228.7 ps of setup
-slack where sign-off recorded 229.1 ps, on the same path from
-``m_axis_tready``. The two sessions take different registers as the
-reference of ``clk_core`` (``u_ingress.beat_data_q[7][45]`` and
-``g_buffer[3].u_payload_buffer.next_q[9][1]``), whose arrivals on that path
-differ by 0.4 ps. Why the choice differs was not traced. It is not the
-sequential libraries, since the session gives the same figure with the copies
-that sign-off reads. Hold at TT agrees within 0.1 ps.
+above do not rest on them. At TT the netlist session gives 216.8 ps of setup
+slack where sign-off recorded 216.7 ps, both from ``m_axis_tready``, and the
+same 26.3 ps of hold slack. On route 12 the two setup figures differed by
+0.4 ps at TT, because the sessions took different registers as the reference
+of ``clk_core``. Why the choice differed was not traced.
 
 Written SDC
 ~~~~~~~~~~~
 
 ``make sdc-check`` times each written file on sign-off's netlist and SPEF at
-SS and FF. Each file takes each port's reference register at SS, where it
-must give sign-off's figure within 1 ps. At FF sign-off takes its own
+SS and FF. Each file names the reference register that its session picks at
+SS by the rule that sign-off uses, and must give sign-off's figure within
+1 ps there. Several registers share the mean arrival within a fraction of a
+picosecond, and the two timers can pick different ones: on route 13 the
+files count ``clk_core`` from ``u_ingress.beat_data_q[2][46]`` and ``tck``
+from ``u_tap.state_q[2]``, where sign-off counts from
+``g_buffer[0].u_payload_buffer.next_q[2][0]`` and ``u_tap.dr_shift_q[18]``. At FF sign-off takes its own
 reference register, and the file must give its figure within 5 ps.
 
 .. list-table:: Worst slack (ps) of each written file, and sign-off's
@@ -991,64 +988,64 @@ reference register, and the file must give its figure within 5 ps.
      - sign-off hold
    * - ``pme_cluster_func.sdc``
      - SS
-     - 95.3
-     - 95.0
-     - 33.5
-     - 33.0
+     - 84.4
+     - 84.5
+     - 38.3
+     - 38.4
    * - ``pme_cluster_func.sdc``
      - FF
-     - 292.6
-     - 295.2
-     - 15.6
-     - 15.6
+     - 286.5
+     - 285.2
+     - 9.6
+     - 9.6
    * - ``pme_cluster_lanes_off.sdc``
      - SS
-     - 95.3
-     - 95.0
-     - 33.5
-     - 33.0
+     - 84.4
+     - 84.5
+     - 38.3
+     - 38.4
    * - ``pme_cluster_lanes_off.sdc``
      - FF
-     - 292.6
-     - 295.2
-     - 15.6
-     - 15.6
+     - 286.5
+     - 285.2
+     - 9.6
+     - 9.6
    * - ``pme_cluster_shift.sdc``
      - SS
-     - 843.2
-     - 843.2
-     - 33.5
-     - 33.0
+     - 888.2
+     - 888.2
+     - 38.3
+     - 38.4
    * - ``pme_cluster_shift.sdc``
      - FF
-     - 977.5
-     - 977.5
-     - 15.6
-     - 15.6
+     - 997.7
+     - 997.7
+     - 9.6
+     - 9.6
    * - ``pme_lane_func.sdc``
      - SS
-     - 84.5
-     - 84.5
-     - 27.8
-     - 27.8
+     - 70.9
+     - 70.9
+     - 35.4
+     - 35.4
    * - ``pme_lane_func.sdc``
      - FF
-     - 363.4
-     - 362.1
-     - 10.2
-     - 10.2
+     - 363.8
+     - 364.2
+     - 10.6
+     - 11.1
    * - ``pme_lane_shift.sdc``
      - SS
-     - 4624.5
-     - 4624.2
-     - 27.8
-     - 27.8
+     - 4623.4
+     - 4623.4
+     - 35.4
+     - 35.4
    * - ``pme_lane_shift.sdc``
      - FF
-     - 4807.9
-     - 4806.6
-     - 10.2
-     - 10.2
+     - 4808.3
+     - 4808.7
+     - 10.6
+     - 11.1
 
 The files of Release 1.0 were written without parasitics, so their
 reference registers differed from sign-off's, and ``pme_lane_shift.sdc`` gave
@@ -1087,7 +1084,7 @@ abstract, since the top routes its buses in them.
    * - ``pme_lane``
      - 398 of 398 ports
      - ``VDD_LANE`` and ``VSS`` on M6, each strap in pieces
-     - none (the bands are 33.3% of M6, 4.2 to 5.3% of M1 to M5 lies in the
+     - none (the bands are 33.2% of M6, 4.2 to 5.2% of M1 to M5 lies in the
        exact 2 um at the outline)
 
 The top's abstract of Release 1.0 held the exact shapes, which left 5 to 67%
@@ -1112,14 +1109,15 @@ These limits apply to the views:
   10% at every corner. Every figure that depends on them (paths through an SRAM in the
   Liberty models and in the sign-off slack, the macro power in the IR maps)
   is an estimate. The pattern table has only its own behavioural model.
-* The sign-off DRC ran on a sample of the windows, 236 of the top's 1,178 and
+* The sign-off DRC ran on a sample of the windows, 242 of the top's 1,209 and
   42 of the lane's 210.
 
 Open items and limits
 ---------------------
 
 Nothing is open at sign-off. The items below are limits that a chip team
-should know, each with its figure from the run of commit ``748be28``.
+should know, each with its figure from the ``make signoff`` run of commit
+``b5a458e``.
 
 .. list-table::
    :header-rows: 1
@@ -1135,7 +1133,8 @@ should know, each with its figure from the run of commit ``748be28``.
      - 61,368 at synthesis, 72,451 after routing (1,746 spare cells included)
      - planned 62,000, within the sign-off limit of 96,000
    * - mutants of the cluster bench that survive
-     - 2 of 30, both equivalent at the ports or within the specification
+     - 3 of 30: one proved equal to the RTL (``make version-select-proof``),
+       two argued equivalent at the ports or within the specification
      - at least 85% caught (met)
    * - mutants of the lane bench that survive
      - 2 of 30 and 1 of 20 in the control draw
@@ -1145,8 +1144,9 @@ should know, each with its figure from the run of commit ``748be28``.
      - typical-only views, derated by 10% at every corner
      - every figure through an SRAM is an estimate
    * - DRC
-     - 236 of the top's 1,178 windows, 42 of the lane's 210
-     - a sample
+     - 242 of the top's 1,209 windows and 42 of the lane's 210 in sign-off,
+       320 and 79 with the seeded draws
+     - a sample (``runs/drc_draws.rst``)
    * - hand-off Liberty
      - checked in OpenSTA against the netlist with sign-off's SPEF, not in a
        full-chip context; hold at the data inputs pessimistic at SS

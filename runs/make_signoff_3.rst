@@ -199,5 +199,5 @@ build in 13 minutes, with no layout stage run again:
 
 The Liberty models of ``pme_cluster`` are at most 0.5 ps optimistic in any port
 group at SS, TT and FF (``m_axis_tready`` hold), against the limit of 5 ps; every
-other group is pessimistic or exact. The tables of ``doc/integration.rst`` are
-still those of route 12.
+other group is pessimistic or exact. The tables are in ``doc/integration.rst``,
+Hand-off views.

@@ -40,8 +40,9 @@ if {![file readable $spef]} {
 }
 read_spef $spef
 
-# constraints of one mode, with every value resolved; each port's reference register is the
-# one that sign-off takes at SS, and the file serves the other corners with it
+# constraints of one mode, with every value resolved; each port's reference register is
+# picked at SS by sign-off's rule, and the file serves the other corners with it. Where
+# registers share the mean arrival, sign-off's timer may pick another of them.
 if {[info exists ::env(HANDOFF_MODE)]} {
   load_constraints $sdc_file $::env(HANDOFF_MODE)
   write_sdc -no_timestamp $out_dir/${level}_$::env(HANDOFF_MODE).sdc
