@@ -2,7 +2,7 @@ include tools/checks.mk
 
 .PHONY: flat-timing flat-correlation clamp-check upf-check ir-check bump-check target-check xcheck xcheck-lane xcheck-top power-cycle \
 	scan-shift own-checks loss-table spare-check spare-check-faults version-metal version-metal-faults \
-	version-select-proof version-select-proof-faults
+	version-select-proof version-select-proof-faults top-equivalence top-equivalence-faults
 
 THREADS ?= 4
 CHECK_TIMEOUT ?= 1800
@@ -289,6 +289,45 @@ version-select-proof-faults:
 	@test "$$(cat $(MUTANT_DIR)/select_low/proof/mutant.status)" = 1 \
 		|| { echo "FAIL version-select-proof-faults: the select held at 0 was not found unequal"; exit 1; }
 	@echo "version-select-proof-faults: the select held at 0 is found unequal, as it must be"
+
+# the final top netlist proved equal to its RTL from the resets, with the lanes as black
+# boxes; every output and every pin of the lanes and the SRAMs is compared, so registers
+# that a comparison of register inputs leaves to random cycles rest on the proof too
+TOP_EQUIVALENCE_NETLIST ?= $(TOP_NETLIST)
+TOP_EQUIVALENCE_STAGES ?= $(CHECK_TOP_DIR)/stages
+TOP_EQUIVALENCE_RTL ?= $(TOP_RTL)
+TOP_EQUIVALENCE_LIBS = $(LIB_SS) $(shell echo 'source flow/common/platform.tcl; source flow/top/settings.tcl; puts $$sram_libs' \
+	| TOP_LANE_LEF= TOP_LANE_LIB= tclsh)
+TOP_EQUIVALENCE_RESETS = rst_n: 0$(comma) jtag_trst_n: 0
+TOP_EQUIVALENCE_DIR := $(CHECK_DIR)/top_equivalence
+
+# one proof: $(call top_equivalence_run,NETLIST,WORK_DIR)
+top_equivalence_run = $(call boxed_equivalence,pme_cluster,$(TOP_EQUIVALENCE_RTL),$(1),$(TOP_EQUIVALENCE_STAGES),$(2),$(TOP_EQUIVALENCE_RESETS),clk_core tck,pme_lane,$(TOP_EQUIVALENCE_LIBS))
+
+top-equivalence:
+	@test -n "$(TOP_EQUIVALENCE_RTL)" || { echo "FAIL $@: no RTL files for the top"; exit 1; }
+	$(call check_inputs,$(TOP_EQUIVALENCE_NETLIST) $(TOP_EQUIVALENCE_STAGES)/ladder.txt $(TOP_EQUIVALENCE_RTL))
+	$(call top_equivalence_run,$(TOP_EQUIVALENCE_NETLIST),$(TOP_EQUIVALENCE_DIR)/proof)
+	@status=$$(cat $(TOP_EQUIVALENCE_DIR)/proof/status); test "$$status" = 0 \
+		|| { echo "FAIL top-equivalence: exit $$status, $(TOP_EQUIVALENCE_NETLIST) was not proved equal to the RTL"; exit 1; }
+
+# the gate in front of the first bit of the TAP's data shift register with two inputs
+# swapped, which the proof must find unequal. The same swap in front of a data register
+# of the merge's top buffer ended with no answer at the budget, which fails
+# top-equivalence as well, since only a proof passes there
+TOP_EQUIVALENCE_FAULT_REGISTER ?= u_tap.dr_shift_q[0]
+TOP_EQUIVALENCE_FAULT_PINS ?= A2 B
+
+top-equivalence-faults:
+	@test -n "$(TOP_EQUIVALENCE_RTL)" || { echo "FAIL $@: no RTL files for the top"; exit 1; }
+	$(call check_inputs,$(TOP_EQUIVALENCE_NETLIST) $(TOP_EQUIVALENCE_STAGES)/ladder.txt $(TOP_EQUIVALENCE_RTL))
+	@mkdir -p $(TOP_EQUIVALENCE_DIR)
+	python3 tests/cases/top_equivalence_faults/swap_pins.py --netlist $(TOP_EQUIVALENCE_NETLIST) \
+		--register '$(TOP_EQUIVALENCE_FAULT_REGISTER)' --pins $(TOP_EQUIVALENCE_FAULT_PINS) --out $(TOP_EQUIVALENCE_DIR)/swapped_pins.v
+	$(call top_equivalence_run,$(TOP_EQUIVALENCE_DIR)/swapped_pins.v,$(TOP_EQUIVALENCE_DIR)/faults)
+	@status=$$(cat $(TOP_EQUIVALENCE_DIR)/faults/status); test "$$status" = 1 \
+		|| { echo "FAIL top-equivalence-faults: exit $$status, the swapped pins were not found unequal"; exit 1; }
+	@echo "top-equivalence-faults: the swapped pins are found unequal, as they must be"
 
 own-checks:
 	@passed=0; failed=0; \
