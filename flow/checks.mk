@@ -2,7 +2,8 @@ include tools/checks.mk
 
 .PHONY: flat-timing flat-correlation clamp-check upf-check ir-check bump-check target-check xcheck xcheck-lane xcheck-top power-cycle \
 	scan-shift own-checks loss-table spare-check spare-check-faults version-metal version-metal-faults \
-	version-select-proof version-select-proof-faults top-equivalence top-equivalence-faults
+	version-select-proof version-select-proof-faults top-equivalence top-equivalence-faults \
+	top-equivalence-faults-deep
 
 THREADS ?= 4
 CHECK_TIMEOUT ?= 1800
@@ -311,23 +312,35 @@ top-equivalence:
 	@status=$$(cat $(TOP_EQUIVALENCE_DIR)/proof/status); test "$$status" = 0 \
 		|| { echo "FAIL top-equivalence: exit $$status, $(TOP_EQUIVALENCE_NETLIST) was not proved equal to the RTL"; exit 1; }
 
-# the gate in front of the first bit of the TAP's data shift register with two inputs
-# swapped, which the proof must find unequal. The same swap in front of a data register
-# of the merge's top buffer ended with no answer at the budget, which fails
-# top-equivalence as well, since only a proof passes there
+# a gate in front of a register with two inputs swapped on a copy of the netlist, which
+# the proof must find unequal: $(call top_equivalence_fault,TARGET,REGISTER,PINS,WORK_DIR)
+define top_equivalence_fault
+	@test -n "$(TOP_EQUIVALENCE_RTL)" || { echo "FAIL $(1): no RTL files for the top"; exit 1; }
+	$(call check_inputs,$(TOP_EQUIVALENCE_NETLIST) $(TOP_EQUIVALENCE_STAGES)/ladder.txt $(TOP_EQUIVALENCE_RTL))
+	@mkdir -p $(4)
+	python3 tests/cases/top_equivalence_faults/swap_pins.py --netlist $(TOP_EQUIVALENCE_NETLIST) \
+		--register '$(2)' --pins $(3) --out $(4)/swapped_pins.v
+	$(call top_equivalence_run,$(4)/swapped_pins.v,$(4)/proof)
+	@status=$$(cat $(4)/proof/status); test "$$status" = 1 \
+		|| { echo "FAIL $(1): exit $$status, the swapped pins were not found unequal"; exit 1; }
+	@echo "$(1): the swapped pins are found unequal, as they must be"
+endef
+
+# in the TAP: the gate in front of the first bit of the data shift register
 TOP_EQUIVALENCE_FAULT_REGISTER ?= u_tap.dr_shift_q[0]
 TOP_EQUIVALENCE_FAULT_PINS ?= A2 B
 
 top-equivalence-faults:
-	@test -n "$(TOP_EQUIVALENCE_RTL)" || { echo "FAIL $@: no RTL files for the top"; exit 1; }
-	$(call check_inputs,$(TOP_EQUIVALENCE_NETLIST) $(TOP_EQUIVALENCE_STAGES)/ladder.txt $(TOP_EQUIVALENCE_RTL))
-	@mkdir -p $(TOP_EQUIVALENCE_DIR)
-	python3 tests/cases/top_equivalence_faults/swap_pins.py --netlist $(TOP_EQUIVALENCE_NETLIST) \
-		--register '$(TOP_EQUIVALENCE_FAULT_REGISTER)' --pins $(TOP_EQUIVALENCE_FAULT_PINS) --out $(TOP_EQUIVALENCE_DIR)/swapped_pins.v
-	$(call top_equivalence_run,$(TOP_EQUIVALENCE_DIR)/swapped_pins.v,$(TOP_EQUIVALENCE_DIR)/faults)
-	@status=$$(cat $(TOP_EQUIVALENCE_DIR)/faults/status); test "$$status" = 1 \
-		|| { echo "FAIL top-equivalence-faults: exit $$status, the swapped pins were not found unequal"; exit 1; }
-	@echo "top-equivalence-faults: the swapped pins are found unequal, as they must be"
+	$(call top_equivalence_fault,$@,$(TOP_EQUIVALENCE_FAULT_REGISTER),$(TOP_EQUIVALENCE_FAULT_PINS),$(TOP_EQUIVALENCE_DIR)/faults)
+
+# in the record path: the gate in front of a data register of the merge's top buffer.
+# On route 13 the proof ended with no answer at its budget here, so this case fails: a
+# listed miss. The check itself still fails on this netlist, since only a proof passes
+TOP_EQUIVALENCE_DEEP_FAULT_REGISTER ?= u_report_merge.top_entry_q[0]
+TOP_EQUIVALENCE_DEEP_FAULT_PINS ?= A2 B1
+
+top-equivalence-faults-deep:
+	$(call top_equivalence_fault,$@,$(TOP_EQUIVALENCE_DEEP_FAULT_REGISTER),$(TOP_EQUIVALENCE_DEEP_FAULT_PINS),$(TOP_EQUIVALENCE_DIR)/faults_deep)
 
 own-checks:
 	@passed=0; failed=0; \
