@@ -11,8 +11,9 @@ provides to each. Port fields and protocols are given in
 
 Both levels are signed off. The chains, bumps, spare cells and hand-off view
 tables below are those of the ``make signoff`` run of commit ``b5a458e`` from an
-empty build folder (route 13 of the top, the release 1.2 candidate, SIGNOFF PASS
-at both levels).
+empty build folder (route 13 of the top, SIGNOFF PASS at both levels). Release 1.2
+rests on the run of commit ``36bb4d9``, which rebuilt the same layouts with the
+same base digest and gave the same figures and tables (``runs/release_1_2.rst``).
 
 Supplies
 --------
@@ -677,9 +678,11 @@ written SDC files of both levels to the routed databases and to sign-off
      - ``make ir-check`` against each level's share
 
 The figures below come from the views, databases, netlists, parasitics and
-sign-off reports of the ``make signoff`` run of commit ``b5a458e`` (route 13,
-the release 1.2 candidate) from an empty build folder, with ``make handoff``
-and ``make view-checks`` run on that build at commit ``3c9df7d``. The views of
+sign-off reports of the ``make signoff`` run of commit ``b5a458e`` (route 13)
+from an empty build folder, with ``make handoff`` and ``make view-checks`` run
+on that build at commit ``3c9df7d``. The same checks on the release's build
+(commit ``36bb4d9``, checks at ``0ecf6ae``) gave every figure of these tables
+again. The views of
 Release 1.0, written before the changes described here, fail the Liberty, SDC
 and LEF checks.
 
@@ -1117,6 +1120,7 @@ Open items and limits
 
 Nothing is open at sign-off. The items below are limits that a chip team
 should know, each with its figure from the ``make signoff`` run of commit
+``36bb4d9``, which gave the same figures as the first run of these layouts at
 ``b5a458e``.
 
 .. list-table::
@@ -1136,6 +1140,13 @@ should know, each with its figure from the ``make signoff`` run of commit
      - 3 of 30: one proved equal to the RTL (``make version-select-proof``),
        two argued equivalent at the ports or within the specification
      - at least 85% caught (met)
+   * - the top's final netlist against its RTL
+     - sign-off's RTL check leaves 44 of 51,485 points (the report merge's
+       ``top_entry_q``) to 20,000 random cycles; ``make top-equivalence``
+       proves every output and every lane and SRAM pin equal from the resets
+     - the proof holds scan off and takes an unknown value of the RTL as any
+       value; a gate fault in front of ``top_entry_q[0]`` ends with no answer
+       at its budget (README, Known limits)
    * - mutants of the lane bench that survive
      - 2 of 30 and 1 of 20 in the control draw
      - at least 85% caught (met); none can change what the lane returns

@@ -35,3 +35,7 @@ release_top_2,pme_cluster,release run,95.0,0.0,0.0,15.6,0,0,11565.1,85.83,releas
 lane_make_signoff_3,pme_lane,signed off,70.9,0.0,0.0,11.1,0,0,4333.8,53.65,make_signoff_3.rst
 top_route_13,pme_cluster,signed off,84.5,0.0,0.0,9.6,0,0,11496.8,85.43,make_signoff_3.rst
 release_lane_3,pme_lane,release run,70.9,0.0,0.0,11.1,0,0,4333.8,53.65,make_signoff_3.rst
+lane_make_signoff_4,pme_lane,signed off,70.9,0.0,0.0,11.1,0,0,4333.8,53.65,release_1_2.rst
+top_make_signoff_4,pme_cluster,signed off,84.5,0.0,0.0,9.6,0,0,11496.8,85.43,release_1_2.rst
+release_lane_4,pme_lane,release run,70.9,0.0,0.0,11.1,0,0,4333.8,53.65,release_1_2.rst
+release_top_3,pme_cluster,release run,84.5,0.0,0.0,9.6,0,0,11496.8,85.43,release_1_2.rst
