@@ -10,6 +10,7 @@ include tools/tools.mk
 include flow/checks.mk
 include flow/views.mk
 include flow/base.mk
+-include flow/v2/v2.mk
 
 ifndef FLOW_HOME
 $(error FLOW_HOME must name the installed flow, whose platforms/asap7 holds the kit)

@@ -1,0 +1,94 @@
+.PHONY: v2 v2-sources v2-synth v2-patch v2-route v2-layout v2-gds clean-v2
+
+# version 2 of the top, a change in metal alone on the base top's layout: the base's
+# sources stay as they are, and eco/ holds the patch that makes version 2 of a copy
+V2_DIR := build/pme_cluster_v2
+V2_SRC := $(V2_DIR)/src
+V2_PATCHES := eco/rtl.patch eco/bench.patch
+V2_RTL = $(patsubst rtl/%,$(V2_SRC)/rtl/%,$(TOP_RTL))
+V2_COMMON := $(TOP_COMMON) flow/v2/settings.tcl
+export V2_BUILD_DIR := $(V2_DIR)
+
+v2: v2-gds
+v2-sources: $(V2_SRC)/patched
+v2-synth: $(V2_DIR)/synth.v
+v2-patch: $(V2_DIR)/patched.odb
+v2-route: $(V2_DIR)/scratch.def
+v2-layout: $(V2_DIR)/final.odb
+v2-gds: $(V2_DIR)/final.gds
+
+$(V2_DIR)/sources.sum: FORCE
+	$(call content_sum,$(wildcard rtl/*.sv tb/*.sv) $(V2_PATCHES))
+
+$(V2_SRC)/patched: $(V2_DIR)/sources.sum
+	rm -rf $(V2_SRC) && mkdir -p $(V2_SRC)
+	cp -r rtl tb $(V2_SRC)/
+	for patch in $(V2_PATCHES); do patch -p1 -s -d $(V2_SRC) < $$patch || exit 1; done
+	cp $(V2_DIR)/sources.sum $@
+
+# synthesized as the base is, for the equivalence of the final netlist
+$(V2_DIR)/synth.sum: $(V2_SRC)/patched FORCE
+	$(call content_sum,$(V2_RTL) $(TOP_SDC) tools/synth_top.tcl $(TOP_COMMON) $(TOP_LANE_LEF) $(TOP_LANE_LIB),$(V2_RTL))
+
+$(V2_DIR)/synth.v: $(V2_DIR)/synth.sum
+	rm -rf $(V2_DIR)/stages
+	$(call synthesize_top,pme_cluster,$(V2_DIR),$(TOP_SDC),$(V2_RTL))
+
+# the base must be the one that release 1.2 recorded, or the change would be made on
+# another layout
+$(V2_DIR)/patched.sum: $(TOP_DIR)/eco.odb FORCE
+	$(call content_sum,$(TOP_DIR)/eco.def $(V2_COMMON) flow/v2/patch.tcl)
+
+$(V2_DIR)/patched.odb: $(V2_DIR)/patched.sum
+	$(MAKE) --no-print-directory base-check
+	$(call layout_stage,flow/v2/patch.tcl,$(V2_DIR)/patch.log)
+
+# the changed nets routed in a scratch session that holds every other net as it is
+$(V2_DIR)/scratch.sum: $(V2_DIR)/patched.odb FORCE
+	$(call content_sum,$(V2_DIR)/patched.def $(V2_DIR)/changed_nets.txt $(V2_COMMON) flow/v2/route.tcl)
+
+$(V2_DIR)/scratch.def: $(V2_DIR)/scratch.sum
+	$(call layout_stage,flow/v2/route.tcl,$(V2_DIR)/route.log)
+
+# the base's DEF with the changed nets' pins and wires, then its database and netlist
+$(V2_DIR)/final.sum: $(V2_DIR)/scratch.def FORCE
+	$(call content_sum,$(TOP_DIR)/eco.def $(V2_DIR)/scratch.def $(V2_DIR)/changed_nets.txt scripts/def_splice.py \
+		$(V2_COMMON) flow/common/reports.tcl flow/v2/finish.tcl)
+
+$(V2_DIR)/final.odb: $(V2_DIR)/final.sum
+	python3 scripts/def_splice.py --base $(TOP_DIR)/eco.def --routed $(V2_DIR)/scratch.def \
+		--nets $(V2_DIR)/changed_nets.txt --out $(V2_DIR)/final.def
+	$(call layout_stage,flow/v2/finish.tcl,$(V2_DIR)/finish.log)
+
+# streamed as the base is, with the lanes' layout
+$(V2_DIR)/klayout.lyt: flow/common/platform.tcl
+	@mkdir -p $(@D)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) --output $@ \
+		--lef-files $(LEFS) $(TOP_LANE_LEF) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef --reference-dir $(V2_DIR)
+
+$(V2_DIR)/gds.sum: $(V2_DIR)/final.odb $(V2_DIR)/klayout.lyt $(TOP_DIR)/pme_lane_cells.gds FORCE
+	$(call content_sum,$(V2_DIR)/final.def $(V2_DIR)/klayout.lyt $(TOP_DIR)/pme_lane_cells.gds)
+
+$(V2_DIR)/final.gds: $(V2_DIR)/gds.sum
+	GDS_ALLOW_EMPTY='fakeram.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=pme_cluster \
+		-rd in_def=$(V2_DIR)/final.def -rd in_files="$(CELL_GDS) $(TOP_DIR)/pme_lane_cells.gds" -rd seal_file= -rd out_file=$@ \
+		-rd tech_file=$(V2_DIR)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
+		> $(V2_DIR)/gds.log 2>&1 || { tail -20 $(V2_DIR)/gds.log; exit 1; }
+
+clean-v2:
+	rm -rf $(V2_DIR)
+
+# the project's own checks on version 2's layout, with its bench and package, its used
+# spares and version 2 as the released version
+V2_SIGNOFF := build/signoff/pme_cluster_v2
+V2_CHECKS := flat-timing flat-correlation clamp-check upf-check ir-check bump-check target-check spare-check \
+	spare-check-used-faults xcheck-top power-cycle scan-shift scan-loss scan-loss-faults version-metal version-metal-faults
+V2_CHECK_VARS := TOP_NETLIST=$(V2_DIR)/final.v TOP_DEF=$(V2_DIR)/final.def SIGNOFF_TOP=$(V2_SIGNOFF) \
+	CHECK_DIR=build/checks_v2 XCHECK_TOP_NETLIST=$(V2_DIR)/final.v CHECK_BENCH=$(V2_SRC)/tb \
+	CHECK_PKG=$(V2_SRC)/rtl/pme_pkg.sv SPARE_USED=$(V2_DIR)/used_spares.txt SCAN_LOSS_FLOPS="$(shell grep _dffhqn $(V2_DIR)/used_spares.txt 2> /dev/null)" \
+	VERSION_RELEASED=2 VERSION_CHANGES="1 3" VERSION_FAULT=1
+
+own-checks-v2:
+	$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(V2_CHECKS)" $(V2_CHECK_VARS)
+
+.PHONY: own-checks-v2
