@@ -1,7 +1,8 @@
 include tools/checks.mk
 
 .PHONY: flat-timing flat-correlation clamp-check upf-check ir-check bump-check target-check xcheck xcheck-lane xcheck-top power-cycle \
-	scan-shift own-checks loss-table spare-check spare-check-faults version-metal version-metal-faults \
+	scan-shift own-checks loss-table spare-check spare-check-faults spare-check-used-faults scan-loss scan-loss-faults \
+	version-metal version-metal-faults \
 	version-select-proof version-select-proof-faults top-equivalence top-equivalence-faults \
 	top-equivalence-faults-deep
 
@@ -26,7 +27,10 @@ KIT_MODELS = $(wildcard $(CHECK_KIT)/verilog/stdcell/asap7sc7p5t_*.v) $(CHECK_KI
 MACRO_MODELS = $(wildcard rtl/models/*.sv)
 KIT_LEFS = $(CHECK_KIT)/lef/asap7_tech_1x_201209.lef $(wildcard $(CHECK_KIT)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
 	$(CHECK_KIT)/lef/fakeram_256x128.lef $(CHECK_KIT)/lef/fakeram_256x64.lef $(CHECK_KIT)/lef/fakeram7_128x64.lef
-SIM_MODELS = $(KIT_MODELS) $(CHECK_DIR)/kit_flavours.v $(MACRO_MODELS) rtl/pme_pkg.sv
+# the bench and package that the simulations read; version 2 names its patched copies
+CHECK_BENCH ?= tb
+CHECK_PKG ?= rtl/pme_pkg.sv
+SIM_MODELS = $(KIT_MODELS) $(CHECK_DIR)/kit_flavours.v $(MACRO_MODELS) $(CHECK_PKG)
 
 # a check stops at the first input that is missing
 define check_inputs
@@ -115,14 +119,14 @@ xcheck: xcheck-lane xcheck-top
 
 xcheck-lane: $(CHECK_DIR)/kit_flavours.v
 	$(call check_inputs,$(XCHECK_LANE_NETLIST))
-	$(call check_simulate,pme_lane_xcheck_tb,$(SIM_MODELS) $(XCHECK_LANE_NETLIST) tb/gate/pme_lane_xcheck_tb.sv,$(CHECK_DIR)/xcheck_lane.log) \
+	$(call check_simulate,pme_lane_xcheck_tb,$(SIM_MODELS) $(XCHECK_LANE_NETLIST) $(CHECK_BENCH)/gate/pme_lane_xcheck_tb.sv,$(CHECK_DIR)/xcheck_lane.log) \
 		|| { tail -20 $(CHECK_DIR)/xcheck_lane.log; exit 1; }
 	$(call check_passed,$(CHECK_DIR)/xcheck_lane.log,XCHECK_PASS)
 
 xcheck-top: $(CHECK_DIR)/kit_flavours.v
 	$(call check_inputs,$(XCHECK_TOP_NETLIST) $(XCHECK_LANE_NETLIST))
 	$(call check_simulate,pme_cluster_xcheck_tb,$(SIM_MODELS) $(XCHECK_LANE_NETLIST) $(XCHECK_TOP_NETLIST) \
-		tb/gate/pme_cluster_xcheck_tb.sv,$(CHECK_DIR)/xcheck_top.log) || { tail -20 $(CHECK_DIR)/xcheck_top.log; exit 1; }
+		$(CHECK_BENCH)/gate/pme_cluster_xcheck_tb.sv,$(CHECK_DIR)/xcheck_top.log) || { tail -20 $(CHECK_DIR)/xcheck_top.log; exit 1; }
 	$(call check_passed,$(CHECK_DIR)/xcheck_top.log,XCHECK_PASS)
 
 # the power case with every lane output unknown while the lanes are off; until the top is
@@ -135,7 +139,7 @@ power-cycle: $(CHECK_DIR)/kit_flavours.v
 	@if [ "$(POWER_TOP_NETLIST)" != "$(TOP_NETLIST)" ]; then \
 		echo "NOTE power-cycle: the top is $(POWER_TOP_NETLIST), not the final netlist $(TOP_NETLIST)"; fi
 	$(call check_simulate,pme_cluster_tb pme_lane_power_off,+case=$(POWER_CASE) $(SIM_MODELS) $(LANE_NETLIST) \
-		$(POWER_TOP_NETLIST) tb/pme_record_check.sv tb/pme_cluster_tb.sv tb/gate/pme_lane_power_off.sv,$(CHECK_DIR)/power_cycle.log) \
+		$(POWER_TOP_NETLIST) $(CHECK_BENCH)/pme_record_check.sv $(CHECK_BENCH)/pme_cluster_tb.sv $(CHECK_BENCH)/gate/pme_lane_power_off.sv,$(CHECK_DIR)/power_cycle.log) \
 		|| { tail -20 $(CHECK_DIR)/power_cycle.log; exit 1; }
 	$(call check_passed,$(CHECK_DIR)/power_cycle.log,BENCH_PASS POWER_CYCLE_PASS)
 
@@ -147,7 +151,7 @@ scan-shift: $(CHECK_DIR)/kit_flavours.v
 	python3 scripts/scan_chains.py --top $(SCAN_TOP_NETLIST) --lane $(LANE_NETLIST) --models $(KIT_MODELS) \
 		--macros $(MACRO_MODELS) --out $(CHECK_DIR)/scan_chains.hex
 	$(call check_simulate,pme_cluster_scan_tb,+chains=$(CHECK_DIR)/scan_chains.hex $(SIM_MODELS) $(LANE_NETLIST) \
-		$(SCAN_TOP_NETLIST) tb/gate/pme_cluster_scan_tb.sv,$(CHECK_DIR)/scan_shift.log) || { tail -25 $(CHECK_DIR)/scan_shift.log; exit 1; }
+		$(SCAN_TOP_NETLIST) $(CHECK_BENCH)/gate/pme_cluster_scan_tb.sv,$(CHECK_DIR)/scan_shift.log) || { tail -25 $(CHECK_DIR)/scan_shift.log; exit 1; }
 	$(call check_passed,$(CHECK_DIR)/scan_shift.log,SCAN_PASS)
 
 # bytes a cycle lost to each cause in the measured windows, on the RTL with the loss monitor
@@ -181,11 +185,15 @@ upf-check:
 
 # spare groups of both final layouts against their plan: cells, grid points, locking,
 # connections and reach, and the spare ties beside the top's version gates
+# with SPARE_USED, the spares that a change in metal uses, and reach to the unused groups
+SPARE_USED ?=
+
 spare-check:
-	$(call check_inputs,$(LANE_DEF) $(TOP_DEF) $(LANE_LEF) $(KIT_LEFS) flow/lane/settings.tcl flow/top/settings.tcl)
+	$(call check_inputs,$(LANE_DEF) $(TOP_DEF) $(LANE_LEF) $(KIT_LEFS) flow/lane/settings.tcl flow/top/settings.tcl $(SPARE_USED))
 	@mkdir -p $(CHECK_DIR)
 	python3 scripts/check_spares.py --lane-def $(LANE_DEF) --top-def $(TOP_DEF) --lane-settings flow/lane/settings.tcl \
-		--top-settings flow/top/settings.tcl --lef $(KIT_LEFS) $(LANE_LEF) --table $(CHECK_DIR)/spare_groups.csv
+		--top-settings flow/top/settings.tcl --lef $(KIT_LEFS) $(LANE_LEF) --table $(CHECK_DIR)/spare_groups.csv \
+		$(if $(SPARE_USED),--used $(SPARE_USED))
 
 # the spare check on a copy of the lane without one group
 SPARE_FAULT_GROUP ?= spare_g007
@@ -202,6 +210,56 @@ spare-check-faults:
 	@grep -q "^FAULT lane: the grid point at .* has no group ($(SPARE_FAULT_GROUP))" $(CHECK_DIR)/spares/dropped_group.log \
 		|| { echo "FAIL spare-check-faults: the missing group $(SPARE_FAULT_GROUP) was not named"; exit 1; }
 
+# the spare check must fail on a changed layout checked without its list of used cells,
+# with one used cell left off the list, and with a tied cell added to it
+SPARE_FAULT_DROP ?= $(firstword $(shell cat $(SPARE_USED) 2> /dev/null))
+SPARE_FAULT_ADD ?= spare_g000_nand20
+spare_top_check = python3 scripts/check_spares.py --top-def $(TOP_DEF) --top-settings flow/top/settings.tcl --lef $(KIT_LEFS) $(LANE_LEF)
+
+spare-check-used-faults:
+	$(call check_inputs,$(TOP_DEF) $(LANE_LEF) $(SPARE_USED))
+	@mkdir -p $(CHECK_DIR)/spares
+	@if $(spare_top_check) > $(CHECK_DIR)/spares/unlisted.log 2>&1; then \
+		echo "FAIL spare-check-used-faults: the check passed the layout without its used cells"; exit 1; fi
+	@for cell in $$(cat $(SPARE_USED)); do \
+		grep -q "^FAULT top: .* of $$cell " $(CHECK_DIR)/spares/unlisted.log \
+			|| { echo "FAIL spare-check-used-faults: $$cell was not named"; exit 1; }; \
+	done
+	@echo "spare-check-used-faults: without the list, $$(grep -c '^FAULT' $(CHECK_DIR)/spares/unlisted.log) faults name every used cell"
+	python3 tests/cases/spare_check_faults/edit_used.py --used $(SPARE_USED) --drop $(SPARE_FAULT_DROP) --out $(CHECK_DIR)/spares/used_short.txt
+	@if $(spare_top_check) --used $(CHECK_DIR)/spares/used_short.txt > $(CHECK_DIR)/spares/used_short.log 2>&1; then \
+		echo "FAIL spare-check-used-faults: the check passed a list without $(SPARE_FAULT_DROP)"; exit 1; fi
+	grep "^FAULT" $(CHECK_DIR)/spares/used_short.log
+	@grep -q "^FAULT top: .* of $(SPARE_FAULT_DROP) " $(CHECK_DIR)/spares/used_short.log \
+		|| { echo "FAIL spare-check-used-faults: $(SPARE_FAULT_DROP) was not named"; exit 1; }
+	python3 tests/cases/spare_check_faults/edit_used.py --used $(SPARE_USED) --add $(SPARE_FAULT_ADD) --out $(CHECK_DIR)/spares/used_tied.txt
+	@if $(spare_top_check) --used $(CHECK_DIR)/spares/used_tied.txt > $(CHECK_DIR)/spares/used_tied.log 2>&1; then \
+		echo "FAIL spare-check-used-faults: the check passed a list with the tied $(SPARE_FAULT_ADD)"; exit 1; fi
+	grep "^FAULT" $(CHECK_DIR)/spares/used_tied.log
+	@grep -q "^FAULT top: $(SPARE_FAULT_ADD) is listed as used, but " $(CHECK_DIR)/spares/used_tied.log \
+		|| { echo "FAIL spare-check-used-faults: $(SPARE_FAULT_ADD) was not named"; exit 1; }
+
+# gates that only a flop on no chain observes, which scan test therefore does not cover;
+# the count must refuse a scan flop
+SCAN_LOSS_FLOPS ?=
+SCAN_LOSS_FAULT ?= u_config.top_data_q[72]$$_SDFFE_PP0P_
+scan_loss = python3 scripts/scan_loss.py --netlist $(TOP_NETLIST) --models $(KIT_MODELS) --macros $(MACRO_MODELS) rtl/pme_lane.sv
+
+scan-loss:
+	@test -n "$(SCAN_LOSS_FLOPS)" || { echo "FAIL scan-loss: no flop named"; exit 1; }
+	$(call check_inputs,$(TOP_NETLIST))
+	@mkdir -p $(CHECK_DIR)
+	$(scan_loss) --flops $(SCAN_LOSS_FLOPS) > $(CHECK_DIR)/scan_loss.txt
+	cat $(CHECK_DIR)/scan_loss.txt
+
+scan-loss-faults:
+	$(call check_inputs,$(TOP_NETLIST))
+	@mkdir -p $(CHECK_DIR)
+	@if $(scan_loss) --flops '$(SCAN_LOSS_FAULT)' > $(CHECK_DIR)/scan_loss_fault.log 2>&1; then \
+		echo "FAIL scan-loss-faults: the count took the scan flop $(SCAN_LOSS_FAULT)"; exit 1; fi
+	cat $(CHECK_DIR)/scan_loss_fault.log
+	@grep -q "is a scan flop" $(CHECK_DIR)/scan_loss_fault.log || { echo "FAIL scan-loss-faults: no reason given"; exit 1; }
+
 # the IDCODE's version changed in metal alone: the final top netlist reads the released
 # version, and copies with version bits moved to their spare ties read each new one
 VERSION_TOP_NETLIST ?= $(TOP_NETLIST)
@@ -211,7 +269,7 @@ VERSION_DIR = $(CHECK_DIR)/version
 
 # the IDCODE case expecting a version: $(call version_case,NETLIST,VERSION,LOG)
 version_case = $(call check_simulate,pme_cluster_tb,+case=idcode +idcode_version=$(2) $(SIM_MODELS) $(LANE_NETLIST) $(1) \
-	tb/pme_record_check.sv tb/pme_cluster_tb.sv,$(3))
+	$(CHECK_BENCH)/pme_record_check.sv $(CHECK_BENCH)/pme_cluster_tb.sv,$(3))
 
 # one run in a recipe that counts failures in status
 define version_run
@@ -342,10 +400,12 @@ TOP_EQUIVALENCE_DEEP_FAULT_PINS ?= A2 B1
 top-equivalence-faults-deep:
 	$(call top_equivalence_fault,$@,$(TOP_EQUIVALENCE_DEEP_FAULT_REGISTER),$(TOP_EQUIVALENCE_DEEP_FAULT_PINS),$(TOP_EQUIVALENCE_DIR)/faults_deep)
 
+OWN_CHECKS ?= flat-timing flat-correlation clamp-check upf-check ir-check bump-check target-check spare-check spare-check-faults \
+	xcheck power-cycle scan-shift version-metal version-metal-faults loss-table
+
 own-checks:
 	@passed=0; failed=0; \
-	for check in flat-timing flat-correlation clamp-check upf-check ir-check bump-check target-check spare-check spare-check-faults \
-		xcheck power-cycle scan-shift version-metal version-metal-faults loss-table; do \
+	for check in $(OWN_CHECKS); do \
 		echo "== $$check"; \
 		if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
 		else failed=$$((failed + 1)); echo "FAILED $$check"; fi; \

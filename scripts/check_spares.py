@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Holds the spare cell groups of each final layout, and the top's spare ties beside the
-version field's gates, to the plan in the level's settings."""
+version field's gates, to the plan in the level's settings. With --used, the top's spares that a
+metal change has put to use are exempt from the tie and open-output checks, and the rest keep them."""
 import argparse
 import fnmatch
 import math
@@ -10,6 +11,8 @@ import sys
 CLOCK_PORT = "clk_core"
 # distance from a version gate to its spare tie (um), a few sites either way after legalisation
 VERSION_REACH_UM = 5.0
+# the version gate's own tie, beside the gate in its bit's generate block
+ORIGINAL_TIES = ("g_high.u_tie", "g_low.u_tie")
 # cells that only fill rows, tap the wells or end them, left out of the standard-cell area
 PHYSICAL_CLASSES = {"SPACER", "WELLTAP", "ANTENNACELL", "ENDCAP"}
 SETTING = re.compile(r"^\s*set\s+(\w+)\s+(\{[^{}]*\}|\S+)", re.M)
@@ -89,6 +92,21 @@ def read_lefs(paths):
         if master.width is None:
             raise ValueError(f"LEF macro {master.name} has no SIZE")
     return masters, sites
+
+
+def read_used(path):
+    used = set()
+    with open(path) as source:
+        for number, line in enumerate(source, 1):
+            name = unescape(line.strip())
+            if not name or name.startswith("#"):
+                continue
+            if len(name.split()) != 1:
+                raise ValueError(f"{path} line {number}: more than a cell name")
+            if name in used:
+                raise ValueError(f"{path} line {number}: {name} twice")
+            used.add(name)
+    return used
 
 
 def read_settings(path):
@@ -258,7 +276,7 @@ def grid_points(layout, core, pitch, group_width, sites):
     return points
 
 
-def check_level(level, layout, settings, masters, sites, faults, figures):
+def check_level(level, layout, settings, masters, sites, faults, figures, used=None):
     def fault(text):
         faults.append(f"{level}: {text}")
 
@@ -323,6 +341,24 @@ def check_level(level, layout, settings, masters, sites, faults, figures):
     figure("groups", f"{len(groups)}, planned {planned}")
     figure("spare cells", f"{cells + len(version_ties)}, {len(group_masters)} a group"
            + (f" and {len(version_ties)} version ties" if version_ties else ""))
+
+    # spares in use
+    used_groups = {}
+    if used is not None:
+        spares = {name for names in groups.values() for name in names}
+        for name in used:
+            if name not in layout.components:
+                fault(f"{name} of the used list is no cell of the layout")
+            elif name in spares:
+                number, kind = GROUP_CELL.match(name).groups()
+                used_groups.setdefault(int(number), []).append(kind)
+            elif name not in version_ties.values():
+                fault(f"{name} of the used list is no spare cell")
+        used_ties = sorted(name for name in used if name in version_ties.values())
+        figure("used", f"{len(used)} cells listed, {sum(len(kinds) for kinds in used_groups.values())} in "
+               f"{len(used_groups)} groups and {len(used_ties)} version ties, {len(groups) - len(used_groups)} groups unused")
+        figure("used groups", ", ".join(f"spare_g{number:03d} ({' '.join(sorted(kinds))})"
+                                        for number, kinds in sorted(used_groups.items())) or "none")
     if len(groups) != planned:
         fault(f"{len(groups)} groups where the plan has {planned}")
     for number, names in sorted(groups.items()):
@@ -411,19 +447,24 @@ def check_level(level, layout, settings, masters, sites, faults, figures):
             net = layout.pin_net.get((owner, inputs[0]))
         return False, net
 
-    def check_open(name, pin):
+    def driven(name, pin):
         net = layout.pin_net.get((name, pin))
         if net is not None and len(layout.nets[net]) > 1:
-            fault(f"output {pin} of {name} drives net {net}")
+            return f"output {pin} of {name} drives net {net}"
+        return None
 
+    in_use = used if used is not None else set()
     for number, names in sorted(groups.items()):
         group = f"spare_g{number:03d}"
         tie_net = f"{group}_tie_lo"
         wanted = set()
+        tie_cell = None
         for name in names:
             cell = masters[layout.components[name][0]]
             if "SE" in cell.pins or "SI" in cell.pins:
                 fault(f"{name} is a scan flop ({cell.name})")
+            # pins not as a spare's
+            changed = []
             for pin in cell.signal_pins("INPUT"):
                 net = layout.pin_net.get((name, pin))
                 if cell.is_clock_pin(pin):
@@ -437,30 +478,45 @@ def check_level(level, layout, settings, masters, sites, faults, figures):
                     elif net not in layout.clock_nets and net != CLOCK_PORT:
                         fault(f"clock pin {pin} of {name} is on {net}, which is not a clock net")
                     continue
-                wanted.add((name, pin))
+                if name not in in_use:
+                    wanted.add((name, pin))
                 if net != tie_net:
-                    fault(f"input {pin} of {name} is on {net or 'no net'}, not {tie_net}")
+                    changed.append(f"input {pin} of {name} is on {net or 'no net'}, not {tie_net}")
             for pin in cell.signal_pins("OUTPUT"):
                 if cell.kind == "CORE TIELOW":
+                    tie_cell = (name, pin)
                     wanted.add((name, pin))
                     if layout.pin_net.get((name, pin)) != tie_net:
-                        fault(f"output {pin} of {name} is not on {tie_net}")
-                else:
-                    check_open(name, pin)
+                        changed.append(f"output {pin} of {name} is not on {tie_net}")
+                elif driven(name, pin):
+                    changed.append(driven(name, pin))
+            if name not in in_use:
+                for text in changed:
+                    fault(text)
+            elif not changed and cell.kind != "CORE TIELOW":
+                fault(f"{name} is listed as used, but its inputs are on {tie_net} and its outputs open")
         if tie_net not in layout.nets:
             fault(f"no net {tie_net}")
             continue
         strangers = [f"{owner}/{pin}" for owner, pin in layout.nets[tie_net] if (owner, pin) not in wanted]
-        if strangers:
+        # a used TIELO serves other logic from the tie net, which must still be its own
+        if tie_cell and tie_cell[0] in in_use:
+            if tie_cell not in layout.nets[tie_net]:
+                fault(f"{tie_net} is not driven by {tie_cell[0]}")
+            elif not strangers:
+                fault(f"{tie_cell[0]} is listed as used, but {tie_net} reaches only its group's spares")
+        elif strangers:
             fault(f"{tie_net} also reaches {', '.join(strangers[:4])}")
 
-    # reach: every standard cell to the centre of its nearest group
+    # reach: every standard cell to the centre of its nearest group, or its nearest unused group
+    # when spares are in use; a used spare is then logic like any other cell
     farthest = (0.0, None, None)
-    if centres:
-        spots = list(centres.items())
+    used_names = {f"spare_g{number:03d}" for number in used_groups}
+    spots = [(group, centre) for group, centre in centres.items() if group not in used_names]
+    if spots:
         for name, (master, status, *_) in layout.components.items():
             cell = masters[master]
-            if name.startswith("spare_") or not cell.is_standard_cell():
+            if (name.startswith("spare_") and name not in in_use) or not cell.is_standard_cell():
                 continue
             if status == "UNPLACED":
                 fault(f"{name} is not placed")
@@ -470,16 +526,19 @@ def check_level(level, layout, settings, masters, sites, faults, figures):
             distance, group = min((math.hypot(cx - gx, cy - gy), group) for group, (gx, gy) in spots)
             if distance > farthest[0]:
                 farthest = (distance, name, group)
+        nearest = "nearest unused group" if used is not None else "nearest group"
         figure("largest distance", f"{farthest[0]:.2f} um in a straight line from {farthest[1]} to the centre of "
-               f"{farthest[2]} (reach {reach:.1f} um)")
+               f"{farthest[2]}" + (f", the {nearest}" if used is not None else "") + f" (reach {reach:.1f} um)")
         if farthest[0] > reach:
-            fault(f"{farthest[1]} is {farthest[0]:.2f} um from the nearest group {farthest[2]}, beyond the reach of {reach:.1f} um")
+            fault(f"{farthest[1]} is {farthest[0]:.2f} um from the {nearest} {farthest[2]}, beyond the reach of {reach:.1f} um")
+    elif centres:
+        fault("every group has a used cell")
 
     if "version_gates" in settings:
-        check_version_ties(layout, settings, masters, version_ties, box, driver, check_open, fault, figure)
+        check_version_ties(layout, settings, masters, version_ties, box, driver, driven, fault, figure, used)
 
 
-def check_version_ties(layout, settings, masters, version_ties, box, driver, check_open, fault, figure):
+def check_version_ties(layout, settings, masters, version_ties, box, driver, driven, fault, figure, used):
     pattern = braced(settings["version_gates"])[0]
     first_bit = int(settings["version_first_bit"])
     gates = sorted(name for name in layout.components if fnmatch.fnmatchcase(name, pattern))
@@ -489,6 +548,9 @@ def check_version_ties(layout, settings, masters, version_ties, box, driver, che
     bits = range(first_bit, first_bit + len(gates))
     for bit in sorted(set(version_ties) - set(bits)):
         fault(f"{version_ties[bit]} stands beside no version gate")
+    in_use = used if used is not None else set()
+    polarity = {"CORE TIEHIGH": "TIEHI", "CORE TIELOW": "TIELO"}
+    values = {}
     for bit, gate in zip(bits, gates):
         name = f"spare_version_{bit}"
         if bit not in version_ties:
@@ -499,25 +561,66 @@ def check_version_ties(layout, settings, masters, version_ties, box, driver, che
         if owner in (None, "PIN"):
             fault(f"input B of {gate} has no tie")
             continue
+        drivers = [f"{cell}/{pin}" for cell, pin in layout.nets[net] if cell in layout.components
+                   and masters[layout.components[cell][0]].pins.get(pin, ("",))[0] == "OUTPUT"]
+        if len(drivers) > 1:
+            fault(f"input B of {gate} is on {net}, which {' and '.join(drivers)} drive")
+
+        # the gate may sit on its own tie, on its spare tie, or on another bit's own tie after
+        # two bits traded ties; the spare beside it is of the polarity opposite to its own tie
+        own_ties = [f"{gate.rsplit('.', 1)[0]}.{tie}" for tie in ORIGINAL_TIES]
+        own_ties = [tie for tie in own_ties if tie in layout.components]
+        if len(own_ties) != 1:
+            fault(f"{gate} has {len(own_ties)} own ties, not one")
+            continue
+        own_tie = own_ties[0]
+        version_cells = {f"{other_gate.rsplit('.', 1)[0]}.{tie}" for other_gate in gates for tie in ORIGINAL_TIES}
+        version_cells |= {f"spare_version_{other_bit}" for other_bit in bits}
+        if owner not in version_cells:
+            fault(f"input B of {gate} is driven by {owner}, not a version tie")
+            continue
         own = masters[layout.components[owner][0]].kind
-        spare = masters[layout.components[name][0]].kind
-        polarity = {"CORE TIEHIGH": "TIEHI", "CORE TIELOW": "TIELO"}
+        tie_kind = masters[layout.components[own_tie][0]].kind
+        spare_kind = masters[layout.components[name][0]].kind
         if own not in polarity:
             fault(f"input B of {gate} is driven by {owner}, not a tie")
             continue
-        if spare not in polarity or spare == own:
-            fault(f"{name} is a {layout.components[name][0]}, not of the polarity opposite to {owner} ({polarity[own]})")
+        if spare_kind not in polarity or spare_kind == tie_kind:
+            fault(f"{name} is a {layout.components[name][0]}, not of the polarity opposite to {own_tie} "
+                  f"({polarity.get(tie_kind, tie_kind)})")
         gx0, gy0, gx1, gy1 = box(gate)
         tx0, ty0, tx1, ty1 = box(name)
         distance = math.hypot((gx0 + gx1 - tx0 - tx1) / 2, (gy0 + gy1 - ty0 - ty1) / 2)
         TABLE.append(("top", unescape(gate), f"{(gx0 + gx1) / 2:.3f}", f"{(gy0 + gy1) / 2:.3f}", 1))
         TABLE.append(("top", name, f"{(tx0 + tx1) / 2:.3f}", f"{(ty0 + ty1) / 2:.3f}", 1))
-        figure(f"bit {bit}", f"{gate} fed by {owner} ({polarity[own]}), {name} ({polarity.get(spare, spare)}) "
-               f"{distance:.2f} um away")
+        values[bit] = 1 if own == "CORE TIEHIGH" else 0
+        if used is None:
+            figure(f"bit {bit}", f"{gate} fed by {owner} ({polarity[own]}), {name} ({polarity.get(spare_kind, spare_kind)}) "
+                   f"{distance:.2f} um away")
+        else:
+            figure(f"bit {bit}", f"{values[bit]}, {gate} fed by {owner} ({polarity[own]}), own tie {own_tie} "
+                   f"({polarity.get(tie_kind, tie_kind)}), {name} ({polarity.get(spare_kind, spare_kind)}) {distance:.2f} um away")
         if distance > VERSION_REACH_UM:
             fault(f"{name} is {distance:.2f} um from {gate}, more than {VERSION_REACH_UM:.1f} um")
-        for output in masters[layout.components[name][0]].signal_pins("OUTPUT"):
-            check_open(name, output)
+
+        outputs = masters[layout.components[name][0]].signal_pins("OUTPUT")
+        if name not in in_use:
+            for output in outputs:
+                if driven(name, output):
+                    fault(driven(name, output))
+        elif not any(driven(name, output) for output in outputs):
+            fault(f"{name} is listed as used, but its output is open")
+
+        # an own tie drives version gates alone, or nothing once its gate has left it
+        for output in masters[layout.components[own_tie][0]].signal_pins("OUTPUT"):
+            tie_net = layout.pin_net.get((own_tie, output))
+            strangers = [f"{cell}/{pin}" for cell, pin in layout.nets.get(tie_net, [])
+                         if (cell, pin) != (own_tie, output) and not (pin == "B" and cell in gates)]
+            if strangers:
+                fault(f"{own_tie} also drives {', '.join(strangers[:4])}")
+    if used is not None and len(values) == len(gates):
+        field = "".join(str(values[bit]) for bit in reversed(bits))
+        figure("version", f"{int(field, 2)} (bits {bits[-1]} to {bits[0]}: {field})")
 
 
 # rows of --table: level, group, centre x and y, cells
@@ -532,11 +635,14 @@ def main():
     parser.add_argument("--top-settings")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell, macro and lane LEFs")
     parser.add_argument("--table", help="a CSV of every group's centre, written when the check passes")
+    parser.add_argument("--used", help="the top's spare cells in use, one a line")
     args = parser.parse_args()
     levels = [(level, path, settings) for level, path, settings in
               (("lane", args.lane_def, args.lane_settings), ("top", args.top_def, args.top_settings)) if path]
     if not levels:
         parser.error("no DEF to check")
+    if args.used and not args.top_def:
+        parser.error("--used names spares of the top, and there is no top DEF")
 
     faults = []
     figures = []
@@ -553,8 +659,9 @@ def main():
             if not settings_path:
                 raise ValueError(f"no settings for the {level}")
             settings = read_settings(settings_path)
+            used = read_used(args.used) if args.used and level == "top" else None
             layout = Layout(path)
-            check_level(level, layout, settings, masters, sites, level_faults, figures)
+            check_level(level, layout, settings, masters, sites, level_faults, figures, used)
         except (OSError, ValueError, KeyError, IndexError) as error:
             level_faults.append(f"{level}: cannot check {path}: {error}")
         faults.extend(level_faults)

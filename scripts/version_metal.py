@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Copy of the top's final netlist with the IDCODE's version field changed in metal alone:
-each bit that must change has its AND gate's B input moved from its tie to the tie of the
-other polarity placed beside it (spare_version_<bit>)."""
+each bit that must change has its AND gate's B input moved to its own tie or to the tie of
+the other polarity placed beside it (spare_version_<bit>), whichever holds the new value.
+A bit may start on another bit's tie, as after two bits traded ties."""
 import argparse
 import os
 import re
@@ -73,14 +74,20 @@ def version_cells(cells):
         spare_bits = cells[spare][1].get(TIE_PINS[spare_level], [])
         spare_net = single_net(spare_bits, f"{spare}/{TIE_PINS[spare_level]}") if spare_bits else None
         input_net = single_net(cells[gate][1].get("B", []), f"{gate}/B")
-        if input_net == tie_net:
-            value = tie_level
-        elif input_net == spare_net:
-            value = spare_level
-        else:
-            raise RewireError(f"bit {bit}: {gate}/B is on {input_net}, driven by neither {tie} nor {spare}")
-        found.append({"bit": bit, "gate": gate, "input": input_net, "value": value,
+        found.append({"bit": bit, "gate": gate, "input": input_net,
                       "tie": (tie, tie_level, tie_net), "spare": (spare, spare_level, spare_net)})
+
+    # a bit's input may also sit on another bit's tie, as after two bits traded ties
+    drivers = {}
+    for entry in found:
+        for name, level, net in (entry["tie"], entry["spare"]):
+            if net is not None:
+                drivers[net] = (name, level, net)
+    for entry in found:
+        if entry["input"] not in drivers:
+            raise RewireError(f"bit {entry['bit']}: {entry['gate']}/B is on {entry['input']}, which no version tie drives")
+        entry["driver"] = drivers[entry["input"]]
+        entry["value"] = entry["driver"][1]
     return found
 
 
@@ -126,12 +133,12 @@ def rewire(text, top, cells, version):
         wanted = version >> index & 1
         if entry["value"] == wanted:
             continue
-        source = entry["tie"] if entry["value"] == entry["tie"][1] else entry["spare"]
-        target = entry["spare"] if source is entry["tie"] else entry["tie"]
+        source = entry["driver"]
+        target = entry["tie"] if entry["tie"][1] == wanted else entry["spare"]
         name, level, net = target
         if level != wanted:
             raise RewireError(f"bit {entry['bit']}: {name} is {cells[name][0]}, the same polarity as "
-                              f"{source[0]}, so the bit cannot be moved to {wanted}")
+                              f"{entry['tie'][0]}, so the bit cannot be moved to {wanted}")
         if net is None:
             net = f"{name}_{TIE_PINS[level].lower()}"
             if re.search(rf"(?<![\w$]){re.escape(net)}(?![\w$])", text):
