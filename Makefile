@@ -174,7 +174,7 @@ ci-lock-top:
 # continuous integration: every step runs, and the last line counts them
 CI_STEPS ?= tool-versions lock-lane ci-lock-top synth place cell-check lane-checks lane-checks-faults \
 	lane-equivalence early-lane top-early floorplan-check floorplan-check-faults \
-	version-select-proof version-select-proof-faults
+	version-select-proof version-select-proof-faults v2-sources ci-lock-v2 v2-directed-base
 
 ci:
 	@passed=0; failed=0; \
@@ -197,7 +197,7 @@ HANDOFF_SIGNOFF := build/signoff
 # choice of the lane's views
 layouts:
 	$(MAKE) --no-print-directory abstract gds
-	env -u TOP_LANE_LEF -u TOP_LANE_LIB $(MAKE) --no-print-directory top-gds
+	env -u TOP_LANE_LEF -u TOP_LANE_LIB $(MAKE) --no-print-directory top-gds v2-synth v2-gds
 
 handoff: layouts
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/pme_lane $(HANDOFF_DIR)/pme_cluster
@@ -228,6 +228,7 @@ handoff: layouts
 	cp $(TOP_DIR)/eco.v $(HANDOFF_DIR)/pme_cluster/pme_cluster.v
 	cp upf/pme_cluster.upf $(TOP_DIR)/bump_sites.csv $(HANDOFF_DIR)/pme_cluster/
 	ls -l $(HANDOFF_DIR)/*
+	$(MAKE) --no-print-directory handoff-v2
 
 # each part runs even when one before it fails, and the target fails if any did
 SIGNOFF_JOBS ?= 8
@@ -236,7 +237,9 @@ signoff-all: layouts
 	@failed=0; \
 	signoff run signoff/pme_lane.toml -j $(SIGNOFF_JOBS) --record || failed=1; \
 	signoff run signoff/pme_cluster.toml -j $(SIGNOFF_JOBS) --record || failed=1; \
+	signoff run signoff/pme_cluster_v2.toml -j $(SIGNOFF_JOBS) --record || failed=1; \
 	$(MAKE) --no-print-directory own-checks || failed=1; \
+	$(MAKE) --no-print-directory own-checks-v2 || failed=1; \
 	test $$failed -eq 0
 
 .PHONY: layouts handoff signoff-all signoff

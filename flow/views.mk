@@ -140,10 +140,13 @@ lef-check-faults: $(VIEW_WORK)/lef/pme_cluster.json
 	@grep -q "^FAULT pin $(LEF_FAULT_PIN) of the layout at .* is not in the abstract" $(VIEW_WORK)/lef/moved_pin.log \
 		|| { echo "FAIL lef-check-faults: the moved pin was not named"; exit 1; }
 
-# every view check, each counted, so that one failure does not hide the rest
+# every view check, each counted, so that one failure does not hide the rest; version 2's
+# views are checked by the same list in a make of their own
+VIEW_CHECKS ?= lef-check lef-check-faults liberty-check sdc-check view-checks-v2
+
 view-checks:
 	@passed=0; failed=0; \
-	for check in lef-check lef-check-faults liberty-check sdc-check; do \
+	for check in $(VIEW_CHECKS); do \
 		echo "== $$check"; \
 		if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
 		else failed=$$((failed + 1)); echo "FAILED $$check"; fi; \

@@ -27,14 +27,20 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 foreach lib $libs {
   read_liberty $lib
 }
-# the top's last stage is its ECO on the routed database
-read_db $build_dir/[expr {$level eq "pme_cluster" ? "eco.odb" : "final.odb"}]
+# the top's last stage is its ECO on the routed database; HANDOFF_DATABASE names another,
+# such as version 2's
+set database [expr {$level eq "pme_cluster" ? "$build_dir/eco.odb" : "$build_dir/final.odb"}]
+if {[info exists ::env(HANDOFF_DATABASE)]} {
+  set database $::env(HANDOFF_DATABASE)
+}
+read_db $database
 set ::clock_tree_built 1
 
 # sign-off's extraction of this corner, read ahead of the constraints as sign-off does, so
 # that the port budgets count from the same clock arrival; the router's extraction reached
 # the timer only through a written SPEF, which left the views with ideal wires
-set spef [expr {[info exists ::env(HANDOFF_SPEF)] ? $::env(HANDOFF_SPEF) : "build/signoff/$level/parasitics/$kit.spef"}]
+set signoff_dir [expr {[info exists ::env(HANDOFF_SIGNOFF)] ? $::env(HANDOFF_SIGNOFF) : "build/signoff/$level"}]
+set spef [expr {[info exists ::env(HANDOFF_SPEF)] ? $::env(HANDOFF_SPEF) : "$signoff_dir/parasitics/$kit.spef"}]
 if {![file readable $spef]} {
   error "handoff: $spef does not exist, run the sign-off first"
 }

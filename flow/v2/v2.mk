@@ -82,7 +82,8 @@ clean-v2:
 # spares and version 2 as the released version
 V2_SIGNOFF := build/signoff/pme_cluster_v2
 V2_CHECKS := flat-timing flat-correlation clamp-check upf-check ir-check bump-check target-check spare-check \
-	spare-check-used-faults xcheck-top power-cycle scan-shift scan-loss scan-loss-faults version-metal version-metal-faults
+	spare-check-used-faults xcheck-top power-cycle scan-shift scan-loss scan-loss-faults version-metal version-metal-faults \
+	v2-directed-netlists v2-splice-faults
 V2_CHECK_VARS := TOP_NETLIST=$(V2_DIR)/final.v TOP_DEF=$(V2_DIR)/final.def SIGNOFF_TOP=$(V2_SIGNOFF) \
 	CHECK_DIR=build/checks_v2 XCHECK_TOP_NETLIST=$(V2_DIR)/final.v CHECK_BENCH=$(V2_SRC)/tb \
 	CHECK_PKG=$(V2_SRC)/rtl/pme_pkg.sv SPARE_USED=$(V2_DIR)/used_spares.txt SCAN_LOSS_FLOPS="$(shell grep _dffhqn $(V2_DIR)/used_spares.txt 2> /dev/null)" \
@@ -92,3 +93,88 @@ own-checks-v2:
 	$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(V2_CHECKS)" $(V2_CHECK_VARS)
 
 .PHONY: own-checks-v2
+
+# version 2's hand-off views, written as the base's are, beside them; its abstract must be
+# the base's, or each difference is named
+V2_HANDOFF := $(HANDOFF_DIR)/pme_cluster_v2
+v2_handoff = HANDOFF_LEVEL=pme_cluster HANDOFF_DIR=$(V2_HANDOFF) HANDOFF_DATABASE=$(V2_DIR)/final.odb HANDOFF_SIGNOFF=$(V2_SIGNOFF)
+
+handoff-v2:
+	$(call check_inputs,$(HANDOFF_DIR)/pme_cluster/pme_cluster.lef $(V2_DIR)/final.odb $(V2_DIR)/final.gds)
+	rm -rf $(V2_HANDOFF) && mkdir -p $(V2_HANDOFF)
+	for corner in slow typical fast; do \
+		$(v2_handoff) HANDOFF_CORNER=$$corner $(call layout_stage,flow/common/handoff.tcl,$(V2_HANDOFF)/pme_cluster_$$corner.log); \
+	done
+	for mode in func lanes_off shift; do \
+		$(v2_handoff) HANDOFF_MODE=$$mode $(call layout_stage,flow/common/handoff.tcl,$(V2_HANDOFF)/pme_cluster_$$mode.log); \
+	done
+	for corner in slow:SS typical:TT fast:FF; do \
+		spef=$(V2_SIGNOFF)/parasitics/$${corner#*:}.spef; \
+		test -r $$spef || { echo "handoff-v2: $$spef does not exist, run the sign-off first"; exit 1; }; \
+		cp $$spef $(V2_HANDOFF)/pme_cluster_$${corner%:*}.spef; \
+	done
+	cp $(V2_DIR)/final.gds $(V2_HANDOFF)/pme_cluster.gds
+	cp $(V2_DIR)/final.v $(V2_HANDOFF)/pme_cluster.v
+	cp upf/pme_cluster.upf $(TOP_DIR)/bump_sites.csv $(V2_HANDOFF)/
+	@if cmp -s $(HANDOFF_DIR)/pme_cluster/pme_cluster.lef $(V2_HANDOFF)/pme_cluster.lef; then \
+		echo "handoff-v2: the abstract is the base's, byte for byte"; \
+	else \
+		echo "handoff-v2: the abstract differs from the base's:"; \
+		diff $(HANDOFF_DIR)/pme_cluster/pme_cluster.lef $(V2_HANDOFF)/pme_cluster.lef; \
+	fi
+	ls -l $(V2_HANDOFF)
+
+# the view checks on version 2's views, database and sign-off
+view-checks-v2:
+	$(MAKE) --no-print-directory view-checks VIEW_CHECKS="lef-check lef-check-faults liberty-check sdc-check" VIEW_TOP_VIEWS=$(V2_HANDOFF) VIEW_TOP_DATABASE=$(V2_DIR)/final.odb \
+		VIEW_SIGNOFF_TOP=$(V2_SIGNOFF) VIEW_WORK=build/checks_v2/views VIEW_TABLES=$(V2_HANDOFF)
+
+.PHONY: handoff-v2 view-checks-v2
+
+# version 2's sign-off bench, as far as continuous integration takes it
+ci-lock-v2: $(V2_SRC)/patched
+	signoff validate signoff/pme_cluster_v2.toml
+	signoff run signoff/pme_cluster_v2.toml --only lock,design,bench --out build/signoff_v2_fb
+
+# the directed case of version 2 must fail on the base RTL, whose bit 8 is always clear, and
+# on the base top's netlist; on version 2's netlist it must pass
+V2_BENCH = $(V2_SRC)/tb/pme_record_check.sv $(V2_SRC)/tb/pme_cluster_tb.sv
+V2_DIRECTED_FAILURE := returned bit 8 0 at cycle [0-9]*, expected 1
+
+v2-directed-base: $(V2_SRC)/patched $(CHECK_DIR)/kit_flavours.v
+	@mkdir -p $(CHECK_DIR)/v2
+	@if $(call check_simulate,pme_cluster_tb,+case=egress_held $(KIT_MODELS) $(CHECK_DIR)/kit_flavours.v $(MACRO_MODELS) \
+		$(TOP_RTL) $(V2_BENCH),$(CHECK_DIR)/v2/directed_base_rtl.log); then \
+		echo "FAIL v2-directed-base: the directed case passed on the base RTL"; exit 1; fi
+	grep -m1 "$(V2_DIRECTED_FAILURE)" $(CHECK_DIR)/v2/directed_base_rtl.log \
+		|| { tail -5 $(CHECK_DIR)/v2/directed_base_rtl.log; echo "FAIL v2-directed-base: not failed on bit 8"; exit 1; }
+
+v2-directed-netlists: $(V2_SRC)/patched $(CHECK_DIR)/kit_flavours.v
+	$(call check_inputs,$(TOP_DIR)/eco.v $(V2_DIR)/final.v $(LANE_NETLIST))
+	@mkdir -p $(CHECK_DIR)/v2
+	@if $(call check_simulate,pme_cluster_tb,+case=egress_held $(KIT_MODELS) $(CHECK_DIR)/kit_flavours.v $(MACRO_MODELS) \
+		rtl/pme_pkg.sv $(LANE_NETLIST) $(TOP_DIR)/eco.v $(V2_BENCH),$(CHECK_DIR)/v2/directed_base_netlist.log); then \
+		echo "FAIL v2-directed-netlists: the directed case passed on the base netlist"; exit 1; fi
+	grep -m1 "$(V2_DIRECTED_FAILURE)" $(CHECK_DIR)/v2/directed_base_netlist.log \
+		|| { tail -5 $(CHECK_DIR)/v2/directed_base_netlist.log; echo "FAIL v2-directed-netlists: not failed on bit 8"; exit 1; }
+	$(call check_simulate,pme_cluster_tb,+case=egress_held $(KIT_MODELS) $(CHECK_DIR)/kit_flavours.v $(MACRO_MODELS) \
+		$(V2_SRC)/rtl/pme_pkg.sv $(LANE_NETLIST) $(V2_DIR)/final.v $(V2_BENCH),$(CHECK_DIR)/v2/directed_v2_netlist.log) \
+		|| { tail -5 $(CHECK_DIR)/v2/directed_v2_netlist.log; echo "FAIL v2-directed-netlists: version 2's netlist failed"; exit 1; }
+	$(call check_passed,$(CHECK_DIR)/v2/directed_v2_netlist.log,BENCH_PASS)
+
+.PHONY: ci-lock-v2 v2-directed-base v2-directed-netlists
+
+# the splice must refuse a scratch DEF in which a net that is not changed has lost a pin
+v2-splice-faults:
+	$(call check_inputs,$(TOP_DIR)/eco.def $(V2_DIR)/scratch.def $(V2_DIR)/changed_nets.txt)
+	@mkdir -p $(CHECK_DIR)/v2
+	python3 tests/cases/def_splice_faults/drop_pin.py --def $(V2_DIR)/scratch.def --nets $(V2_DIR)/changed_nets.txt \
+		--out $(CHECK_DIR)/v2/dropped_pin.def
+	@if python3 scripts/def_splice.py --base $(TOP_DIR)/eco.def --routed $(CHECK_DIR)/v2/dropped_pin.def \
+		--nets $(V2_DIR)/changed_nets.txt --out $(CHECK_DIR)/v2/dropped_pin_final.def > $(CHECK_DIR)/v2/dropped_pin.log 2>&1; then \
+		echo "FAIL v2-splice-faults: the splice took a net that lost a pin"; exit 1; fi
+	cat $(CHECK_DIR)/v2/dropped_pin.log
+	@grep -q "is not changed but its pins differ from the base" $(CHECK_DIR)/v2/dropped_pin.log \
+		|| { echo "FAIL v2-splice-faults: the net was not named"; exit 1; }
+
+.PHONY: v2-splice-faults
