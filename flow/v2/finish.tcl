@@ -9,6 +9,8 @@ source flow/v2/settings.tcl
 # extraction, which would drop the router's patches
 load_top_corner_views
 read_def $v2_dir/final.def
+# a DEF holds no core area, which the floorplan set to the die
+[block] setCoreArea [[block] getDieArea]
 write_db $v2_dir/final.odb
 write_verilog $v2_dir/final.v
 

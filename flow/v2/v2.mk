@@ -83,7 +83,7 @@ clean-v2:
 V2_SIGNOFF := build/signoff/pme_cluster_v2
 V2_CHECKS := flat-timing flat-correlation clamp-check upf-check ir-check bump-check target-check spare-check \
 	spare-check-used-faults xcheck-top power-cycle scan-shift scan-loss scan-loss-faults version-metal version-metal-faults \
-	v2-directed-netlists v2-splice-faults
+	v2-directed-netlists v2-splice-faults v2-drc-windows v2-drc-windows-faults
 V2_CHECK_VARS := TOP_NETLIST=$(V2_DIR)/final.v TOP_DEF=$(V2_DIR)/final.def SIGNOFF_TOP=$(V2_SIGNOFF) \
 	CHECK_DIR=build/checks_v2 XCHECK_TOP_NETLIST=$(V2_DIR)/final.v CHECK_BENCH=$(V2_SRC)/tb \
 	CHECK_PKG=$(V2_SRC)/rtl/pme_pkg.sv SPARE_USED=$(V2_DIR)/used_spares.txt SCAN_LOSS_FLOPS="$(shell grep _dffhqn $(V2_DIR)/used_spares.txt 2> /dev/null)" \
@@ -178,3 +178,25 @@ v2-splice-faults:
 		|| { echo "FAIL v2-splice-faults: the net was not named"; exit 1; }
 
 .PHONY: v2-splice-faults
+
+# the DRC windows that hold the changed nets' wires, and which of sign-off's draws of
+# version 2 checked them: the sign-off run and any --seed draws given in V2_DRC_DRAWS
+V2_DRC_DRAWS ?=
+
+v2-drc-windows:
+	$(call check_inputs,$(V2_DIR)/final.def $(V2_DIR)/changed_nets.txt $(V2_SIGNOFF)/report.json)
+	@mkdir -p $(CHECK_DIR)/v2
+	cd scripts && python3 drc_change_windows.py --def ../$(V2_DIR)/final.def --nets ../$(V2_DIR)/changed_nets.txt \
+		--runs $(foreach run,$(V2_SIGNOFF) $(V2_DRC_DRAWS),$(abspath $(run))) | tee ../$(CHECK_DIR)/v2/drc_windows.txt
+
+# the window count must refuse a net that the layout does not hold
+v2-drc-windows-faults:
+	$(call check_inputs,$(V2_DIR)/final.def $(V2_SIGNOFF)/report.json)
+	@mkdir -p $(CHECK_DIR)/v2
+	echo no_such_net > $(CHECK_DIR)/v2/missing_net.txt
+	@if cd scripts && python3 drc_change_windows.py --def ../$(V2_DIR)/final.def --nets ../$(CHECK_DIR)/v2/missing_net.txt \
+		--runs $(abspath $(V2_SIGNOFF)) > ../$(CHECK_DIR)/v2/missing_net.log 2>&1; then \
+		echo "FAIL v2-drc-windows-faults: the count took a net that is not in the layout"; exit 1; fi
+	cat $(CHECK_DIR)/v2/missing_net.log
+
+.PHONY: v2-drc-windows v2-drc-windows-faults
