@@ -10,7 +10,11 @@ for DR-01 to DR-16. Test names are the cases of the cluster bench
 (``tb/pme_cluster_tb.sv``) and the lane bench (``tb/pme_lane_tb.sv``), and
 runs are named by the titles of their records in ``runs/``. ER-1 to ER-4
 came from a review of the plan for spare cells, a metal-programmable version
-field and the base of a metal-only change, read against release 1.1.
+field and the base of a metal-only change, read against release 1.1. VR-1 to
+VR-4 came from the project's own review of the plan for version 2, a
+functional change of the top made in metal alone, read against release 1.2
+and against sign-off's frozen and equivalence checks. Its case
+``egress_held`` belongs to version 2's bench (``eco/bench.patch``).
 
 .. list-table::
    :header-rows: 1
@@ -245,10 +249,68 @@ field and the base of a metal-only change, read against release 1.1.
        ``make base-check`` compares before an ECO.
      - the digests in the record of Release 1.2 and ``make
        base-check-faults``
+   * - VR-1
+     - With bit 8 set from the egress skid entry or ready register, one READ
+       record held in the empty port register for 200 cycles leaves both
+       unchanged, so the next STATUS_READ returns 0. The ready register also
+       resets to 0, so the first read after ``rst_n`` would return 1, and both
+       show a hold a cycle late.
+     - high
+     - The set term is the port register's own enable (a record held with
+       ``m_axis_tready`` low), taken at a leaf of its buffer tree, and the new
+       flop's input path is timed with the ``m_axis_tready`` paths.
+     - ``egress_held`` on version 2's RTL (sign-off bench of
+       ``pme_cluster_v2``) and routed netlist (``make
+       v2-directed-netlists``)
+   * - VR-2
+     - Bit 8 follows ``m_axis_tready`` cycle by cycle, which the model cannot
+       predict, so a STATUS_READ in a phase with egress held (the
+       configuration phase that holds egress through its reads, or the
+       bench's random stalls) returns the bit set and the record compare
+       stops the bench.
+     - medium
+     - The record compare masks bit 8 of STATUS_READ data, and an egress
+       monitor checks it: 1 after a hold between the previous STATUS_READ's
+       record and this command's beat, 0 with no hold after the previous
+       STATUS_READ's beat and before this record, either value otherwise,
+       with ``rst_n`` in place of the previous STATUS_READ.
+     - the cluster bench on version 2's RTL and netlists (sign-off bench and
+       gate-level simulation of ``pme_cluster_v2``), and ``egress_held``
+       failing on the base RTL in CI (``make v2-directed-base``)
+   * - VR-3
+     - An incremental global and detailed route of the routed database moves
+       neighbouring nets and the clock trunks, whatever their wire type or
+       ``dont_touch`` setting. A neighbour moved on M6 fails the frozen check
+       on that layer, and a moved trunk shifts clock arrivals in a top with
+       9.6 ps of hold slack at FF.
+     - high
+     - Only the 18 changed nets are routed, on M2 to M5, in a scratch session
+       from the patched DEF in which every other net is held as special
+       wiring, and their wiring is spliced into the base's DEF. The frozen
+       check lists the layers that must compare equal, and
+       ``nets_rerouted`` counts only the changed nets.
+     - the frozen check of ``pme_cluster_v2`` (V5 to V9 and M6 to M9
+       unchanged, ``nets_rerouted`` 18)
+   * - VR-4
+     - The layout steps extracted parasitics before writing the DEF.
+       Extraction drops the router's patches, so the DEF that routing and DRC
+       judge lacks them on every net, and the frozen check fails on any
+       listed layer that held them.
+     - medium
+     - The database, DEF and netlist are written before extraction, and
+       extraction reads that database, as in the base's ECO stage.
+     - the routing, DRC and frozen checks of ``pme_cluster_v2``
 
-Every finding is settled in the design and passes its tests. DR-17 to DR-22
-are the cases of the second check. DR-20 is settled by its record bound: the
+Every DR and ER finding is settled in the design and passes its tests. DR-17
+to DR-22 are the cases of the second check. DR-20 is settled by its record bound: the
 ``midtuple`` case measures 6.45 bytes a cycle for the cluster beside a bound
 of 6.26 set by its records, and ``lane_midtuple`` 3.22 for one lane, in the
 sign-off runs of commit ``044d1ce``. Payload whose records stay at or below
 one per 6.94 bytes is scanned at line rate.
+
+VR-1 to VR-4 are settled in version 2's sources, layout stage and sign-off
+configuration (specification, Version 2). ``egress_held`` passes on version
+2's RTL and routed netlist and fails on the base's, and the bench of version
+2's sign-off configuration passes in all twelve runs on its RTL (``make
+ci-lock-v2`` on the sources of commit ``f25b61d``). The gate-level runs of VR-2 and the checks
+of VR-3 and VR-4 are those of version 2's sign-off.

@@ -590,10 +590,12 @@ no rows of the top.
 The IDCODE's version field (bits 31:28) is made of four kept ``AND2x2`` gates,
 ``u_tap.g_version[i].u_bit.u_gate`` for bit 28 + i, each fed on ``B`` by a tie
 of the bit's value. Beside each gate stands ``spare_version_<bit>``, a tie of
-the other polarity with its output open. A new version is made by moving each
-changed bit's ``B`` input from its own tie to ``spare_version_<bit>``, in metal
-alone. The released version is 1, so ``spare_version_28`` is a ``TIELOx1``
-and the other three are ``TIEHIx1``.
+the other polarity with its output open. A new version is made in metal alone
+by moving each changed bit's ``B`` input to a tie of the new value, which can
+be its own tie, its ``spare_version_<bit>`` or the tie of a bit that changes
+the other way (specification, JTAG version field). The released version is 1,
+so ``spare_version_28`` is a ``TIELOx1`` and the other three are
+``TIEHIx1``.
 
 Hand-off views
 --------------
@@ -1114,6 +1116,42 @@ These limits apply to the views:
   is an estimate. The pattern table has only its own behavioural model.
 * The sign-off DRC ran on a sample of the windows, 242 of the top's 1,209 and
   42 of the lane's 210.
+
+Version 2
+---------
+
+Version 2 of the cluster is the same hard block with bit 8 of the status word
+added and the IDCODE's version field set to 2, made in metal alone on the
+top's layout of release 1.2 (specification, Version 2). Its ports and pins,
+outline, clocks, modes, constraints, supplies, UPF, bump sites, scan chains
+and lane views are those of release 1.2. Bit 8, egress held, tells software
+that the block held a record on ``m_axis`` against ``m_axis_tready`` low since
+the last STATUS_READ, and a STATUS_READ clears it. The TAP reads IDCODE
+``32'h2a7c0001`` and keeps bit 8 of its STATUS register at zero, so a JTAG
+reader cannot see the flag (``doc/interface.rst``, Version 2).
+
+The change uses ten spare cells of the groups ``spare_g096`` and
+``spare_g035`` and trades the ties of version bits 28 and 29. The four
+``spare_version`` ties stay open, so a later version can still use them, a
+bit's own tie or another bit's tie. The new flop is on no chain, and 5 gates of
+its input cone (14 pins) are observed by no scan flop, port or macro pin, so
+a chip's scan patterns cannot cover them. The paths from ``m_axis_tready``
+into the egress port register lose 6.4 ps of setup slack at SS by the
+layout's own extraction, because the change taps a leaf of that register's
+enable tree. The Liberty models of version 2 are written from its own
+database and sign-off, and carry this.
+
+``make handoff`` also runs ``make handoff-v2``, which writes version 2's
+views to ``build/handoff/pme_cluster_v2/`` with the base's file names, and
+the cell is still ``pme_cluster``. The GDS is ``build/pme_cluster_v2/final.gds``
+and the netlist ``build/pme_cluster_v2/final.v``. The LEF abstract, the
+Liberty models of the three corners and the SDC files of the three modes are
+written by the base's hand-off session from version 2's database, with the
+parasitics of version 2's sign-off, which are also copied as its SPEF. The UPF
+and the bump sites are the base's. ``make view-checks-v2`` runs the LEF,
+Liberty and SDC checks of Hand-off views on these views, and ``make
+handoff-v2`` compares the abstract with the base's byte for byte and lists
+every difference.
 
 Open items and limits
 ---------------------

@@ -375,6 +375,8 @@ bits are ignored.
    * - 63:32
      - payload packets accepted since reset, modulo 2^32
 
+Version 2 of the top uses bit 8 (Version 2).
+
 Tables
 ------
 
@@ -569,7 +571,8 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register.
      - 1 bit
 
 The IDCODE's version field (bits 31:28) is 1 and can be changed in metal alone
-(``doc/specification.rst``, JTAG version field).
+(``doc/specification.rst``, JTAG version field). In version 2 of the top it
+is 2, and the STATUS register keeps bit 8 at zero (Version 2).
 
 Scan
 ----
@@ -580,6 +583,80 @@ at 0, so the clamps pass the lanes' scan outputs. The isolation register, the
 reset synchronizer and the TAP are on no chain, and ``pwr_iso_en`` is held low
 through scan test. The reset synchronizer asserts asynchronously, so ``rst_n``
 controls the reset in scan test as well.
+
+Version 2
+---------
+
+Version 2 of the top differs from the base at its ports only in bit 8 of the
+status word and in the TAP's IDCODE and STATUS registers. The rest of this
+document holds for it as written.
+
+.. list-table:: Status word of version 2
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 7:0
+     - as in the base
+   * - 8
+     - egress held
+   * - 31:9
+     - zero
+   * - 63:32
+     - payload packets accepted since reset, modulo 2^32
+
+A hold is a rising edge of ``clk_core`` at which ``m_axis_tvalid`` is high
+and ``m_axis_tready`` is low. Egress held is set by a hold and cleared by the
+STATUS_READ that returns it, so each hold is returned by one STATUS_READ.
+The edges at which a STATUS_READ reads and clears the bit are given in the
+specification, Version 2. At the ports, bit 8 of a STATUS_READ's data obeys
+this rule:
+
+* It is 1 when a hold lies at or after the edge at which the previous
+  STATUS_READ's record was first valid on ``m_axis``, and at or before the
+  edge at which this command's beat was taken on ``s_axis``.
+* It is 0 when no hold lies after the edge at which the previous
+  STATUS_READ's beat was taken and before the edge at which this record is
+  first valid.
+* Otherwise it may be 0 or 1.
+
+Where no STATUS_READ has come since ``rst_n`` was released, holds count from
+the release. Only a STATUS_READ returns egress held, and only a STATUS_READ
+clears it.
+
+.. list-table:: Requests that meet on egress held
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a hold at the edge at which a STATUS_READ clears the bit
+     - the bit is set again and the next STATUS_READ returns it
+   * - a hold of a STATUS_READ's own record
+     - returned by the next STATUS_READ
+   * - ``rst_n`` while a record is held
+     - the record is dropped and the bit cleared, so the first STATUS_READ
+       after the reset returns 0 unless a hold comes between
+   * - ``jtag_trst_n``, a lane reset
+     - the bit is kept
+
+.. list-table:: JTAG registers of version 2
+   :header-rows: 1
+
+   * - instruction
+     - code
+     - register
+   * - IDCODE
+     - ``4'h1``
+     - 32 bits, ``32'h2a7c0001``
+   * - STATUS
+     - ``4'h2``
+     - as in the base, with bit 8 always zero
+   * - BYPASS
+     - ``4'hf`` and all others
+     - 1 bit
+
+The TAP copies the status word on ``tck``, and its copy keeps bit 8 at zero,
+so egress held is read only by STATUS_READ.
 
 Lane partition pins
 -------------------

@@ -1292,8 +1292,14 @@ live and stays. After placement, a tie of the other polarity,
 ``spare_version_<bit>``, is placed beside each gate.
 
 A new version is made in metal alone. For each bit that changes, the gate's
-``B`` input is disconnected from its own tie and connected to the output of
-``spare_version_<bit>``. No cell is added, moved or removed. ``make
+``B`` input is disconnected from its tie and connected to a tie of the new
+value. That tie can be the bit's own tie (for a bit that returns to the value
+it was built with), the ``spare_version_<bit>`` beside it, or the tie of
+another bit that changes the other way, as version 2 does (Version 2). No
+cell is placed, moved or removed in any of these. A spare tie has no
+connection in the base, however, so sign-off's frozen check counts it as an
+added cell once it is connected. Trading ties connects no open tie, and every
+tie keeps a load. ``make
 version-metal`` shows this on copies of the final top netlist, rewired to
 version 2 (bits 28 and 29 moved) and to version 14 (all four bits moved), and
 the IDCODE case passes on each with the new version and on the released
@@ -1440,3 +1446,387 @@ that account for the storage are these:
    * - channel between lane columns
      - at most 12 um
      - 5.724 um as placed
+
+Version 2
+---------
+
+Version 2 of the top adds bit 8 of the status word, egress held, and sets the
+IDCODE's version field to 2 (``32'h2a7c0001``). It is made in metal alone on
+the top's layout of release 1.2. Every cell of the base keeps its master,
+place and orientation, and only wires, vias and the pins of placed cells
+change. The lane is not changed, and its layout and views of release 1.2 are
+used as they are. No port, clock, mode or other register changes. What is
+seen at the ports is given in ``doc/interface.rst``, Version 2.
+
+The base's RTL, model, testbenches, constraints and flow scripts stay as they
+are, so make still rebuilds release 1.2. The change is held in
+``eco/rtl.patch`` (``pme_config``, ``pme_egress``, ``pme_cluster`` and the
+IDCODE in ``pme_pkg``) and ``eco/bench.patch``, which make applies to a copy
+of ``rtl/`` and ``tb/`` in ``build/pme_cluster_v2/src``. The design file
+``designs/pme_cluster_v2.json`` names that copy. The transaction model is not
+changed.
+
+Egress held
+~~~~~~~~~~~
+
+The flag is the register ``egress_held_q`` in ``pme_config``. At a rising
+edge of ``clk_core`` it is set when ``pme_egress`` asserts ``held``, the
+complement of the port register's enable, which is high while the port
+register holds a record that is not taken (``m_axis_tvalid`` high and
+``m_axis_tready`` low). Such an edge is called a hold below. The flag is
+cleared at the edge at which the configuration unit's top stream takes the
+READ pair of a STATUS_READ into the report merge. The pair's data is formed at
+that edge from the value before the clear, and a hold at the same edge sets
+the flag again. The top's reset from ``rst_n`` clears it. A hold is therefore
+returned by the first STATUS_READ whose pair is taken into the merge at a
+later edge, and by no other.
+
+The port register's enable shows a held record from the first cycle, with or
+without a record behind it. The skid entry and the ready register would show a
+hold only when a second record arrives behind the held one, and a cycle late
+(``doc/design_review.rst``, VR-1).
+
+The TAP's STATUS register copies the low half of the status word on ``tck``.
+In version 2 its copy keeps bit 8 at zero, because a copy of the flag would
+need a flop on the ``tck`` tree and the spare flops are clocked by
+``clk_core``.
+
+Edges of a STATUS_READ
+~~~~~~~~~~~~~~~~~~~~~~
+
+Edges are counted from edge 0, at which the STATUS_READ's command beat is
+taken at ``s_axis``. On an idle cluster (no packet, command or record in
+flight, and ``m_axis_tready`` high) the pair and its record follow at fixed
+edges.
+
+.. list-table:: STATUS_READ on an idle cluster
+   :header-rows: 1
+
+   * - edge
+     - event
+   * - 0
+     - command beat taken at ``s_axis``
+   * - 6
+     - READ pair taken into the merge's top stream, bit 8 formed into the
+       pair and cleared
+   * - 12
+     - READ record first valid at ``m_axis``
+
+Holds at edges 0 to 5, and at every edge since the previous STATUS_READ's
+clear, are returned by this STATUS_READ. A hold at edge 6 or later, such as a
+hold of this record itself at edge 12, is returned by the next one. Edge 12 is
+the STATUS_READ latency given in Latency. Under traffic the pair can be taken
+later than edge 6, since it waits behind earlier commands and READ pairs, but
+it is always taken after the command's beat and before its record is valid at
+``m_axis``. The rule that follows at the ports, which the testbench checks
+under any traffic, is given in ``doc/interface.rst``, Version 2.
+
+The directed case ``egress_held`` measured these edges on version 2's RTL in
+the simulator, and the routed netlist gives the same (``make
+v2-directed-netlists``). After a record held for 200 edges, STATUS_READ
+``8803`` was taken at cycle 3416 and its record was first valid at cycle
+3428. A sweep of single holds of one edge found holds at edges 0 to 5 returned
+by the STATUS_READ and holds from edge 6 on by the read after it.
+
+Testbench
+~~~~~~~~~
+
+The model does not predict bit 8, which follows the testbench's
+``m_axis_tready`` pattern cycle by cycle. The record compare therefore masks
+bit 8 of STATUS_READ data, and an egress monitor in the testbench checks the
+bit of every STATUS_READ against the holds that it has seen, by the rule of
+the interface. The directed case ``egress_held`` runs these phases:
+
+.. list-table:: Phases of ``egress_held`` and bit 8 on version 2's RTL
+   :header-rows: 1
+
+   * - phase
+     - traffic
+     - bit 8 returned
+   * - first read
+     - a STATUS_READ after the power-up
+     - 0
+   * - long hold
+     - a GROUP_READ record held in the port register for 200 edges with
+       nothing behind it, a JTAG STATUS read, then a STATUS_READ
+     - 1, while JTAG STATUS reads ``0000001f``
+   * - cleared
+     - a STATUS_READ
+     - 0
+   * - hold across the clear
+     - a GROUP_READ record held while a STATUS_READ is sent, then the
+       STATUS_READ's own record held for 20 edges, then two more STATUS_READs
+     - 1, 1, 0
+   * - single holds
+     - one hold of one edge, on a PKT_END at edge -30, -1 or 0 to 9 of a
+       STATUS_READ or on the STATUS_READ's own record at edge 12, each
+       followed by a second STATUS_READ
+     - each hold returned by one of the two reads, holds at edges up to 5 by
+       the first
+   * - reset
+     - ``rst_n`` while a record is held, then a STATUS_READ
+     - 0
+
+The sign-off bench takes at most twelve runs, so the directed case runs in
+the ``collide`` run after that case's plan (``+case=collide
++egress_held``). It then begins with ``rst_n``, because a plan can leave the
+cluster in any state. On the base RTL and the base's routed netlist the case
+fails at the long hold with ``STATUS_READ 8803 taken at cycle 3416 returned
+bit 8 0 at cycle 3428, expected 1``. CI shows that failure on the base RTL
+(``make v2-directed-base``), and ``make v2-directed-netlists`` shows it on the
+base's netlist and the pass on version 2's.
+
+The bench of version 2's sign-off configuration, as CI runs it (``make
+ci-lock-v2`` on the sources of commit ``f25b61d``), passes in all twelve runs. The runs that
+send STATUS_READ commands check bit 8 as follows, and the other seven send
+none.
+
+.. list-table:: STATUS_READ records checked by the egress monitor
+   :header-rows: 1
+
+   * - run
+     - records
+     - bit 8 must be 1
+     - bit 8 must be 0
+     - either value
+   * - ``collide`` with ``egress_held``
+     - 38
+     - 10
+     - 10
+     - 18
+   * - ``config_peak``
+     - 29
+     - 4
+     - 23
+     - 2
+   * - ``power``
+     - 6
+     - 2
+     - 3
+     - 1
+   * - ``reset_core``
+     - 2
+     - 0
+     - 2
+     - 0
+   * - ``reset_jtag``
+     - 1
+     - 0
+     - 1
+     - 0
+
+Layout
+~~~~~~
+
+The version 2 stage (``flow/v2/``, ``make v2``) first compares both levels
+with the digest of release 1.2 (``make base-check``) and stops if they
+differ. It then works on the base top's ECO database, whose DEF sign-off
+judged:
+
+#. ``patch.tcl`` checks the driver of each base net that it reads, chooses the
+   spare groups, connects ten spare cells, moves the D input of the record's
+   data bit and trades the ties of version bits 28 and 29. The 18 nets whose
+   pins changed lose their wiring.
+#. ``route.tcl`` routes those nets in a scratch session.
+#. ``scripts/def_splice.py`` writes the base's DEF with the connections and
+   wiring of those nets taken from the scratch session.
+#. ``finish.tcl`` reads that DEF, writes the database, the DEF and the
+   netlist, and only then extracts parasitics and reports timing.
+#. The GDS is streamed and merged with the lanes' layout as the base's is.
+
+No placement step runs and the fill does not change. The routed top has
+72,451 cells and 11,496.8 um2 of cell area, as the base has
+(``build/pme_cluster_v2/final_figures.txt``,
+``build/pme_cluster/eco_figures.txt``).
+
+The change reads four nets of the base. ``patch.tcl`` stops unless each is
+driven by the master listed.
+
+.. list-table:: Base nets read by version 2
+   :header-rows: 1
+
+   * - net
+     - driver
+     - meaning
+   * - ``_023180_``
+     - ``INVx2_ASAP7_75t_SL``
+     - high while the egress port register holds its record (its enable
+       low), a leaf of the enable's buffer tree in the egress strip
+   * - ``net4464``
+     - ``BUFx4_ASAP7_75t_R``
+     - a leaf of the reset tree beside the egress strip, high out of reset
+   * - ``net2757``
+     - ``BUFx5_ASAP7_75t_R``
+     - low when a STATUS_READ pair is taken out of reset, a leaf of the
+       status select
+   * - ``_050033_``
+     - ``NAND2x1_ASAP7_75t_R``
+     - the base's D input of ``u_config.top_data_q[72]``, bit 8 of a READ
+       pair's data
+
+For each of two of these nets the patch takes the nearest spare group whose
+cells are all still tied, measured from the net's driver to the group's first
+flop. These are ``spare_g096``, 10.3 um from the driver of ``_023180_``, and
+``spare_g035``, 10.6 um from the driver of ``_050033_``
+(``build/pme_cluster_v2/patch.log``). Their centres are at (261.1, 212.2) um
+and (249.1, 151.9) um (``doc/spare_groups.csv``). The egress group holds the
+flag and computes its next value, and the configuration group computes the
+record's data bit:
+
+* next ``v2_held`` = ``net4464 and (_023180_ or (v2_held and not v2_taken))``
+* ``v2_data_new`` = ``_050033_ or (v2_taken and v2_held)``
+
+The flop stores the complement of the next value (``v2_held_next_n``), so its
+``QN`` output is the flag. Its clock pin was connected by the base's clock tree, as every spare
+flop's is, so no clock wire changes. While the pair taken is not a
+STATUS_READ, ``v2_taken`` is low and the data bit keeps the base's value.
+
+.. list-table:: Spare cells used by version 2
+   :header-rows: 1
+
+   * - cell
+     - master
+     - pins
+     - use
+   * - ``spare_g096_dffhqn0``
+     - ``DFFHQNx1``
+     - D ``v2_held_next_n``, QN ``v2_held``
+     - the flag
+   * - ``spare_g096_inv0``
+     - ``INVx1``
+     - A ``v2_held``, Y ``v2_held_n``
+     -
+   * - ``spare_g096_nor20``
+     - ``NOR2x1``
+     - A ``v2_held_n``, B ``v2_taken_far``, Y ``v2_keep``
+     - flag set and no STATUS_READ pair taken
+   * - ``spare_g096_oai220``
+     - ``OAI22x1``
+     - A1 and A2 ``net4464``, B1 ``_023180_``, B2 ``v2_keep``, Y
+       ``v2_held_next_early``
+     - complement of the next value
+   * - ``spare_g096_buf0``
+     - ``BUFx2``
+     - A ``v2_held_next_early``, Y ``v2_held_next_n``
+     - hold fix on the path from ``m_axis_tready``
+   * - ``spare_g035_inv0``
+     - ``INVx1``
+     - A ``net2757``, Y ``v2_taken``
+     - STATUS_READ pair taken
+   * - ``spare_g035_buf0``
+     - ``BUFx2``
+     - A ``v2_taken``, Y ``v2_taken_far``
+     - repeater for the 74.7 um wire to ``spare_g096``
+   * - ``spare_g035_nand20``
+     - ``NAND2x1``
+     - A ``v2_taken``, B ``v2_held``, Y ``v2_status_n``
+     -
+   * - ``spare_g035_inv1``
+     - ``INVx1``
+     - A ``_050033_``, Y ``v2_data_n``
+     -
+   * - ``spare_g035_nand21``
+     - ``NAND2x1``
+     - A ``v2_data_n``, B ``v2_status_n``, Y ``v2_data_new``
+     - new D input of ``u_config.top_data_q[72]``
+
+The version field goes from 1 to 2, so bit 28 changes from 1 to 0 and bit 29
+from 0 to 1, and the two bits trade ties.
+``u_tap.g_version[0].u_bit.u_gate/B`` moves from ``_018210_``, its own
+``TIEHI``, to ``_018211_``, the ``TIELO`` of bit 29, and
+``u_tap.g_version[1].u_bit.u_gate/B`` moves from ``_018211_`` to
+``_018210_``. Every tie keeps a load, and the four ``spare_version`` ties
+stay open. The spare ties beside bits 28 and 29 were used first, and
+sign-off's frozen check then gave ``cells_added`` 2, because those ties have
+no connection in the base. A sign-off run of the same layout without the
+version change gave 0.
+
+The scratch session reads the patched DEF and turns the wiring of every
+other net (72,313 nets, 1,904,292 shapes) into special wiring, which the
+router takes as fixed metal and does not move. The 18 nets are routed on M2
+to M5 and reach M1 only by the vias onto their pins, with 305 um of wire and
+400 vias (``build/pme_cluster_v2/route.log``). An incremental route of the
+database would move neighbouring nets and the clock trunks whatever their
+wire type (``doc/design_review.rst``, VR-3). The router's final check reports
+18 spacing markers on M4 between ``VDD`` and ``scan_out[7]``,
+``scan_out[14]``, ``scan_out[18]`` and ``scan_out[19]`` at the east edge.
+These nets are held and not spliced, and the base's ECO stage reports the
+same 18 markers (``build/pme_cluster/eco_drc.rpt``).
+
+The splice takes only the listed nets from the scratch DEF and stops when a
+net that is not listed has other pins than in the base (``make
+v2-splice-faults`` shows this on a scratch DEF with one pin removed). The
+database, DEF and netlist are written before extraction, because extraction
+drops the router's patches (``doc/design_review.rst``, VR-4).
+
+Timing
+~~~~~~
+
+Timing closes with what the spares give. ``spare_g096_buf0`` is a hold fix on
+the path from ``m_axis_tready``, whose input delay is 0 at its earliest, and
+adds 12.9 ps to it at FF. ``spare_g035_buf0`` drives the long wire between
+the groups. The tap on ``_023180_`` loads the inverter that drives it, so the
+paths from ``m_axis_tready`` into the egress port register lose 6.4 ps, and
+one of them is now the worst setup path of the layout. The figures below are
+the layout's own extraction in ``func`` at SS for setup and at FF for hold
+(``build/pme_cluster_v2/final_*.rpt`` and ``build/pme_cluster/eco_*.rpt``).
+
+.. list-table:: Slack by the layout's own extraction (ps)
+   :header-rows: 1
+
+   * - path
+     - base, ECO stage
+     - version 2
+   * - worst setup
+     - +78.5 (``u_report_merge.last_q[0]`` to ``record_q[75]``)
+     - +77.7 (``m_axis_tready`` to ``u_egress.out_data_q[54]``)
+   * - ``m_axis_tready`` to ``u_egress.out_data_q[54]``, setup
+     - +84.1
+     - +77.7
+   * - worst hold
+     - +8.5
+     - +8.5
+   * - ``u_config.op_q[3]`` to ``spare_g096_dffhqn0``, setup
+     -
+     - +112.5
+   * - ``u_config.op_q[2]`` to ``u_config.top_data_q[72]``, setup
+     -
+     - +208.6
+   * - ``m_axis_tready`` to ``spare_g096_dffhqn0``, hold
+     -
+     - +16.7
+   * - ``spare_g096_dffhqn0`` to ``u_config.top_data_q[72]``, hold
+     -
+     - +79.2
+
+Scan
+~~~~
+
+The new flop is a plain ``DFFHQNx1`` on no chain, as every spare flop is, so
+its state is not shifted and the chains keep the lengths of route 13. Gates
+whose only way out is that flop are not observed in scan test.
+``scripts/scan_loss.py`` (``make scan-loss`` in version 2's own checks)
+finds 32 gates in the flop's input cone, of which 5, with 14 pins, reach no
+scan flop, port or macro pin by another path: ``spare_g035_buf0``,
+``spare_g096_buf0``, ``spare_g096_inv0``, ``spare_g096_nor20`` and
+``spare_g096_oai220`` (``build/checks_v2/scan_loss.txt``). The gates of the
+data bit are observed through the scan flop ``u_config.top_data_q[72]``. A
+fault in the lost gates or in the flag is found only by a functional test
+such as ``egress_held``.
+
+Sign-off
+~~~~~~~~
+
+``signoff/pme_cluster_v2.toml`` includes the locked limits of
+``pme_cluster``, so version 2 is held to the top's bars. Its design is the
+patched RTL, and its synthesized netlist for equivalence is the patched RTL
+synthesized as the base's is. Its ``[frozen]`` start is the base top's ECO
+DEF, with ``ports``, ``clock_tree``, ``placement``, ``base_layers``,
+``pins``, ``pin_order`` and ``outline`` kept and V5 to V9 and M6 to M9
+listed as unchanged layers. Its goals hold ``cells_added``,
+``cells_removed``, ``cells_resized`` and ``cells_moved`` at 0 and
+``nets_rerouted`` at 18 at most. ``make signoff`` builds the lane, the base
+top and version 2, runs sign-off on all three, and then runs the project's
+own checks of both tops. ``make own-checks-v2`` runs those that read the
+top's layout on version 2's layout, bench and package, with the used spares
+listed and version 2 as the released version.
