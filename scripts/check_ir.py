@@ -197,6 +197,10 @@ def main():
                                          f"peak (share {allowed:.2f}%), {len(points)} pins")
             if share_pct > allowed + 1e-9:
                 faults.append(f"{level} {net} drops {share_pct:.3f}% at {PEAK_SCALE} times peak, over its share of {allowed:.2f}%")
+            # no drop at all means that the run fed the rail no current, as when the
+            # lanes' power was left out of the top's
+            if worst <= 0:
+                faults.append(f"{level} {net} shows no drop, so its run drew no current on it")
             picture = args.out / f"ir_{level}_{net}.png"
             marks = feeds.get(net, []) if level == "top" else []
             write_map(picture, values, supply * limits[level] / 100, marks)
