@@ -39,3 +39,7 @@ lane_make_signoff_4,pme_lane,signed off,70.9,0.0,0.0,11.1,0,0,4333.8,53.65,relea
 top_make_signoff_4,pme_cluster,signed off,84.5,0.0,0.0,9.6,0,0,11496.8,85.43,release_1_2.rst
 release_lane_4,pme_lane,release run,70.9,0.0,0.0,11.1,0,0,4333.8,53.65,release_1_2.rst
 release_top_3,pme_cluster,release run,84.5,0.0,0.0,9.6,0,0,11496.8,85.43,release_1_2.rst
+v2_layout_1,pme_cluster_v2,metal change without hold fix,77.6,0.0,0.0,5.3,,,11496.8,85.43,v2_eco.rst
+v2_layout_2,pme_cluster_v2,metal change with hold fix,52.3,0.0,0.0,8.5,,,11496.8,85.43,v2_eco.rst
+v2_layout_3,pme_cluster_v2,metal change with hold fix and repeater,77.7,0.0,0.0,8.5,,,11496.8,85.43,v2_eco.rst
+v2_signoff_1,pme_cluster_v2,sign-off on this machine's build,78.0,0.0,0.0,9.6,,0,11496.8,85.43,v2_eco.rst
