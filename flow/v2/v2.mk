@@ -94,9 +94,10 @@ own-checks-v2:
 
 .PHONY: own-checks-v2
 
-# version 2's hand-off views, written as the base's are, beside them; its abstract must be
-# the base's, or each difference is named
-V2_HANDOFF := $(HANDOFF_DIR)/pme_cluster_v2
+# version 2's hand-off views, written as the base's are, beside them; its abstract is
+# compared with the base's and each difference named (HANDOFF_DIR is set after this file
+# is read, so the folder is a recursive variable)
+V2_HANDOFF = $(HANDOFF_DIR)/pme_cluster_v2
 v2_handoff = HANDOFF_LEVEL=pme_cluster HANDOFF_DIR=$(V2_HANDOFF) HANDOFF_DATABASE=$(V2_DIR)/final.odb HANDOFF_SIGNOFF=$(V2_SIGNOFF)
 
 handoff-v2:
@@ -116,20 +117,33 @@ handoff-v2:
 	cp $(V2_DIR)/final.gds $(V2_HANDOFF)/pme_cluster.gds
 	cp $(V2_DIR)/final.v $(V2_HANDOFF)/pme_cluster.v
 	cp upf/pme_cluster.upf $(TOP_DIR)/bump_sites.csv $(V2_HANDOFF)/
-	@if cmp -s $(HANDOFF_DIR)/pme_cluster/pme_cluster.lef $(V2_HANDOFF)/pme_cluster.lef; then \
-		echo "handoff-v2: the abstract is the base's, byte for byte"; \
-	else \
-		echo "handoff-v2: the abstract differs from the base's:"; \
-		diff $(HANDOFF_DIR)/pme_cluster/pme_cluster.lef $(V2_HANDOFF)/pme_cluster.lef; \
-	fi
+	python3 scripts/lef_compare.py $(HANDOFF_DIR)/pme_cluster/pme_cluster.lef $(V2_HANDOFF)/pme_cluster.lef \
+		| tee $(V2_HANDOFF)/lef_compare.txt; test $${PIPESTATUS[0]} -le 1
 	ls -l $(V2_HANDOFF)
+
+# version 2's abstract against the base's, by content, which must name a shape moved by
+# one nanometre
+v2-lef-compare:
+	$(call check_inputs,$(HANDOFF_DIR)/pme_cluster/pme_cluster.lef $(V2_HANDOFF)/pme_cluster.lef)
+	python3 scripts/lef_compare.py $(HANDOFF_DIR)/pme_cluster/pme_cluster.lef $(V2_HANDOFF)/pme_cluster.lef
+
+v2-lef-compare-faults:
+	$(call check_inputs,$(HANDOFF_DIR)/pme_cluster/pme_cluster.lef $(V2_HANDOFF)/pme_cluster.lef)
+	@mkdir -p $(CHECK_DIR)/v2
+	awk '!done && /^ *RECT / { $$2 = sprintf("%.3f", $$2 + 0.001); done = 1 } { print }' $(V2_HANDOFF)/pme_cluster.lef \
+		> $(CHECK_DIR)/v2/moved_shape.lef
+	@if python3 scripts/lef_compare.py $(HANDOFF_DIR)/pme_cluster/pme_cluster.lef $(CHECK_DIR)/v2/moved_shape.lef \
+		> $(CHECK_DIR)/v2/moved_shape.log; then \
+		echo "FAIL v2-lef-compare-faults: an abstract with a shape moved compared equal"; exit 1; fi
+	cat $(CHECK_DIR)/v2/moved_shape.log
+	@grep -q "^DIFFERENCE " $(CHECK_DIR)/v2/moved_shape.log || { echo "FAIL v2-lef-compare-faults: no difference named"; exit 1; }
 
 # the view checks on version 2's views, database and sign-off
 view-checks-v2:
-	$(MAKE) --no-print-directory view-checks VIEW_CHECKS="lef-check lef-check-faults liberty-check sdc-check" VIEW_TOP_VIEWS=$(V2_HANDOFF) VIEW_TOP_DATABASE=$(V2_DIR)/final.odb \
+	$(MAKE) --no-print-directory view-checks VIEW_CHECKS="lef-check lef-check-faults liberty-check sdc-check v2-lef-compare v2-lef-compare-faults" VIEW_TOP_VIEWS=$(V2_HANDOFF) VIEW_TOP_DATABASE=$(V2_DIR)/final.odb \
 		VIEW_SIGNOFF_TOP=$(V2_SIGNOFF) VIEW_WORK=build/checks_v2/views VIEW_TABLES=$(V2_HANDOFF)
 
-.PHONY: handoff-v2 view-checks-v2
+.PHONY: handoff-v2 view-checks-v2 v2-lef-compare v2-lef-compare-faults
 
 # version 2's sign-off bench, as far as continuous integration takes it
 ci-lock-v2: $(V2_SRC)/patched
