@@ -1149,9 +1149,13 @@ Liberty models of the three corners and the SDC files of the three modes are
 written by the base's hand-off session from version 2's database, with the
 parasitics of version 2's sign-off, which are also copied as its SPEF. The UPF
 and the bump sites are the base's. ``make view-checks-v2`` runs the LEF,
-Liberty and SDC checks of Hand-off views on these views, and ``make
-handoff-v2`` compares the abstract with the base's byte for byte and lists
-every difference.
+Liberty and SDC checks of Hand-off views on these views. ``make handoff-v2``
+compares the abstract with the base's by content, pin by pin and layer by layer,
+and lists every difference (``scripts/lef_compare.py``). On this machine's build of
+version 2 (``runs/v2_eco.rst``) the two abstracts are equal in content: 373 pins with
+1,892 shapes and 18,998 obstruction shapes. Only the order of the supply pins in the
+file differs, since version 2's database is read from its DEF. A chip that has placed
+the base's abstract can take version 2's without a change to its floorplan or routing.
 
 Open items and limits
 ---------------------

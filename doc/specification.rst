@@ -1681,6 +1681,16 @@ The flop stores the complement of the next value (``v2_held_next_n``), so its
 flop's is, so no clock wire changes. While the pair taken is not a
 STATUS_READ, ``v2_taken`` is low and the data bit keeps the base's value.
 
+.. image:: images/pme_cluster_v2.png
+   :width: 350
+   :alt: version 2's change: used spares in green, other spares in magenta, new wires in yellow
+
+The picture (``make v2-picture``, drawn from version 2's routed layout) spans the two
+groups and the wires between them: the used spare cells are green, the unused spare
+groups magenta and the changed nets' wiring yellow; ``spare_g096`` is at the top,
+beside the egress strip, and ``spare_g035`` at the bottom, beside the configuration
+unit. The version ties lie beside the TAP, outside this frame.
+
 .. list-table:: Spare cells used by version 2
    :header-rows: 1
 

@@ -56,7 +56,7 @@ proc draw {} {
   gui::set_display_controls Instances/Physical/* visible false
   gui::set_display_controls Misc/Instances/* visible false
 
-  # used spares in red, the other spares in magenta and the changed nets in yellow; the
+  # used spares in green, the other spares in magenta and the changed nets in yellow; the
   # base's cells are left dark, since cells this small are drawn only when highlighted
   foreach inst [[block] getInsts] {
     set name [$inst getName]

@@ -214,3 +214,11 @@ v2-drc-windows-faults:
 	cat $(CHECK_DIR)/v2/missing_net.log
 
 .PHONY: v2-drc-windows v2-drc-windows-faults
+
+# the picture of version 2's change in the specification, generated from its layout and
+# committed with this recipe
+v2-picture: $(V2_DIR)/final.odb
+	PICTURE_PNG=doc/images/pme_cluster_v2.png QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_splash flow/v2/picture.tcl > $(V2_DIR)/picture.log 2>&1 || { tail -5 $(V2_DIR)/picture.log; exit 1; }
+
+.PHONY: v2-picture
