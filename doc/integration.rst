@@ -1141,6 +1141,45 @@ layout's own extraction, because the change taps a leaf of that register's
 enable tree. The Liberty models of version 2 are written from its own
 database and sign-off, and carry this.
 
+.. list-table:: Spare cells that version 2 uses
+   :header-rows: 1
+
+   * - cell
+     - function
+     - nets
+   * - ``spare_g096_dffhqn0``
+     - the egress-held flag (``QN``), plain flop on no chain
+     - D ``v2_held_next_n``, QN ``v2_held``, CLK on its base clock leaf
+   * - ``spare_g096_inv0``
+     - flag inverted
+     - A ``v2_held``, Y ``v2_held_n``
+   * - ``spare_g096_nor20``
+     - flag kept while no STATUS_READ pair is taken
+     - A ``v2_held_n``, B ``v2_taken_far``, Y ``v2_keep``
+   * - ``spare_g096_oai220``
+     - next value, inverted: out of reset, set by a hold or kept
+     - A1, A2 ``net4464`` (reset tree), B1 ``_023180_`` (port register
+       holds), B2 ``v2_keep``, Y ``v2_held_next_early``
+   * - ``spare_g096_buf0``
+     - hold fix on the path from ``m_axis_tready``
+     - A ``v2_held_next_early``, Y ``v2_held_next_n``
+   * - ``spare_g035_inv0``
+     - STATUS_READ pair taken
+     - A ``net2757`` (status select, low active), Y ``v2_taken``
+   * - ``spare_g035_buf0``
+     - repeater to the egress group
+     - A ``v2_taken``, Y ``v2_taken_far``
+   * - ``spare_g035_nand20``
+     - flag read into the pair
+     - A ``v2_taken``, B ``v2_held``, Y ``v2_status_n``
+   * - ``spare_g035_inv1``
+     - the base's data bit 72, inverted
+     - A ``_050033_``, Y ``v2_data_n``
+   * - ``spare_g035_nand21``
+     - data bit 72 of the READ pair (status bit 8)
+     - A ``v2_data_n``, B ``v2_status_n``, Y ``v2_data_new`` on
+       ``u_config.top_data_q[72]/D``
+
 ``make handoff`` also runs ``make handoff-v2``, which writes version 2's
 views to ``build/handoff/pme_cluster_v2/`` with the base's file names, and
 the cell is still ``pme_cluster``. The GDS is ``build/pme_cluster_v2/final.gds``

@@ -120,6 +120,19 @@ on this run it gives ``FAULT top VDD_LANE shows no drop, so its run drew no curr
 it``, and on release 1.2's sign-off run it still passes (totals 1.230%, 1.482% and
 2.292% at 1.25 times peak).
 
+Directed case
+-------------
+
+``egress_held`` on the base RTL (``make v2-directed-base``, 1 s in the simulator) and on
+the base's routed netlist fails at the long hold, as it must; on version 2's routed
+netlist it passes (``make v2-directed-netlists``, 12 s for both runs)::
+
+  STATUS_READ 8803 taken at cycle 3416 returned bit 8 0 at cycle 3428, expected 1: last hold at cycle 2726, set by holds from cycle 2482, clear with none after cycle 2470
+  BENCH FAIL egress_held long hold cycle 3428
+
+Version 2's sign-off bench passes it in the ``collide`` run, on version 2's RTL and, as
+the gate-level runs, on its netlists.
+
 Own checks on this build
 ------------------------
 
