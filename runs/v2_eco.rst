@@ -186,6 +186,22 @@ The new tap on the egress register's enable tree loads the inverter that drives 
 and the paths from ``m_axis_tready`` into the port register lose 6.5 ps at SS; one of
 them is now the top's worst setup path.
 
+Hand-off views on this build
+----------------------------
+
+``make handoff-v2`` wrote version 2's views to ``build/handoff/pme_cluster_v2`` from its
+database and this sign-off run's parasitics, and ``scripts/lef_compare.py`` found its
+abstract equal in content to release 1.2's (373 pins with 1,892 shapes, 18,998
+obstruction shapes); only the order of the supply pins in the file differs::
+
+  lef_compare: equal in content, 373 pins with 1892 shapes and 18998 obstruction shapes
+
+``make view-checks-v2`` passed 6 of 6: the abstract read back against version 2's
+layout (0 faults at both levels) and its fault run, the three Liberty models timed as a
+black box against sign-off (at most 0.2 ps optimistic in any port group), each written
+SDC timed (within 0.9 ps of sign-off), and the abstract comparison with its fault run
+(one shape moved by 1 nm is named).
+
 Not checked here
 ----------------
 
