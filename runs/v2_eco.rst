@@ -182,6 +182,12 @@ netlists, the splice's fault run and the DRC windows with their fault run.
      - 790,818, 931,738
      - 791,024, 931,860
 
+The mutant draw is the base's: the same survivors (1, 19 and 22) and the same two set
+aside; no mutant of the draw falls in version 2's new logic. The directed case was seen
+to catch five faulty copies of version 2's RTL when it was written: the clear winning
+over the set in the cycle of a clear, bit 8 copied to the JTAG register, the bit never
+cleared, and the set taken from the skid entry or from the ready register (VR-1).
+
 The new tap on the egress register's enable tree loads the inverter that drives it,
 and the paths from ``m_axis_tready`` into the port register lose 6.5 ps at SS; one of
 them is now the top's worst setup path.
