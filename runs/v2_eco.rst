@@ -208,6 +208,25 @@ black box against sign-off (at most 0.2 ps optimistic in any port group), each w
 SDC timed (within 0.9 ps of sign-off), and the abstract comparison with its fault run
 (one shape moved by 1 nm is named).
 
+DRC windows of the change
+-------------------------
+
+Sign-off's DRC deck runs on a sample of 242 of the top's 1,209 windows, and ``--seed``
+draws others. ``make v2-drc-windows`` finds the windows that hold the changed nets'
+wires and the draws that checked each. On this build the sign-off run and the draw
+``signoff run signoff/pme_cluster_v2.toml --only drc --seed 2 -j 3`` (0 markers, 242
+windows, 139 minutes beside other runs) checked 12 of the 15::
+
+  15 windows hold wires of 18 changed nets
+  window x 117.5 to 127.3, y 136.5 to 146.2: 2 nets, checked by no draw
+  window x 244.8 to 254.6, y 146.2 to 156.0: 9 nets, checked by no draw
+  window x 264.4 to 274.2, y 214.4 to 224.2: 1 nets, checked by no draw
+  12 of 15 windows with changed wires checked, 3 unchecked
+
+The three unchecked windows are listed: the version ties beside the TAP, the
+configuration group ``spare_g035`` with nine changed nets, and one window north-east of
+the egress group. A draw with seed 3 was still running when this record was written.
+
 Not checked here
 ----------------
 
