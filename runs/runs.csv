@@ -43,3 +43,6 @@ v2_layout_1,pme_cluster_v2,metal change without hold fix,77.6,0.0,0.0,5.3,,,1149
 v2_layout_2,pme_cluster_v2,metal change with hold fix,52.3,0.0,0.0,8.5,,,11496.8,85.43,v2_eco.rst
 v2_layout_3,pme_cluster_v2,metal change with hold fix and repeater,77.7,0.0,0.0,8.5,,,11496.8,85.43,v2_eco.rst
 v2_signoff_1,pme_cluster_v2,sign-off on this machine's build,78.0,0.0,0.0,9.6,,0,11496.8,85.43,v2_eco.rst
+lane_make_signoff_5,pme_lane,signed off,70.9,0.0,0.0,11.1,0,0,4333.8,53.65,make_signoff_4.rst
+top_make_signoff_5,pme_cluster,signed off,84.5,0.0,0.0,9.6,0,0,11496.8,85.43,make_signoff_4.rst
+v2_make_signoff_1,pme_cluster_v2,signed off,78.0,0.0,0.0,9.6,,0,11496.8,85.43,make_signoff_4.rst
