@@ -225,7 +225,15 @@ windows, 139 minutes beside other runs) checked 12 of the 15::
 
 The three unchecked windows are listed: the version ties beside the TAP, the
 configuration group ``spare_g035`` with nine changed nets, and one window north-east of
-the egress group. A draw with seed 3 was still running when this record was written.
+the egress group. A second draw, with seed 3, passed with 0 markers on 242 windows (144
+minutes), but the window count could not place its windows: two of its clips fall on
+one place of the grid by the count's rule of the centre of the clipped shapes, and the
+script fails rather than guess::
+
+  FAIL drc_change_windows: /work/main/build/signoff_v2_drc3: 242 clips of 242 windows fall on 241 places of the grid
+
+Whether that draw reached the three windows is therefore not known, and they stay listed
+as unchecked.
 
 Not checked here
 ----------------
