@@ -197,7 +197,7 @@ HANDOFF_SIGNOFF := build/signoff
 # choice of the lane's views
 layouts:
 	$(MAKE) --no-print-directory abstract gds
-	env -u TOP_LANE_LEF -u TOP_LANE_LIB $(MAKE) --no-print-directory top-gds v2-synth v2-gds
+	env -u TOP_LANE_LEF -u TOP_LANE_LIB $(MAKE) --no-print-directory -j 2 top-gds v2-gds
 
 handoff: layouts
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/pme_lane $(HANDOFF_DIR)/pme_cluster

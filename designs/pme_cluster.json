@@ -46,16 +46,16 @@
     "plusargs": [
       "+case=workload",
       "+case=retry",
-      "+case=align",
+      "+case=align +then=inspect_order",
       "+case=config_peak",
       "+case=power",
       "+case=reset_core",
       "+case=reset_jtag",
       "+case=flows",
       "+case=collide",
-      "+case=midtuple",
+      "+case=midtuple +then=inspect_unbind",
       "+case=large",
-      "+case=iso_violation"
+      "+case=iso_violation +then=reset_egress"
     ]
   },
   "spec": "doc/specification.rst",

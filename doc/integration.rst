@@ -117,10 +117,18 @@ the block's ports. The order is:
 #. Reload the lane tables by configuration packets and set the inspect
    enable.
 
+Raise ``pwr_off_req`` only while ``pwr_off_ack`` is low, and drop it only while
+``pwr_off_ack`` is high. A request raised during a power-up is carried out when
+the power-up ends, so ``pwr_off_ack`` falls and rises again after a drain. A
+request dropped during a drain still ends in the acknowledge, and the power-up
+follows at once, so ``pwr_off_ack`` falls 289 cycles after it rose, with the
+lanes reset and their tables empty.
+
 The rise of ``pwr_off_ack`` clears the inspect enable, so it must be set
 again after every power cycle. A lane command sent while ``pwr_off_ack`` is
-high returns one READ with status 1 for each lane in its mask and writes
-nothing, so the reload must be sent after ``pwr_off_ack`` has fallen. From
+high can be refused, with one READ of status 1 for each lane in its mask and
+nothing written, so the reload must be sent after ``pwr_off_ack`` has fallen
+(``doc/interface.rst``, Power-controller handshake, gives the edges). From
 then on a lane command waits inside the block until the lanes in its mask are
 ready, and needs no delay from the sender.
 
@@ -135,8 +143,10 @@ verifies.
    * - interval
      - duration
    * - ``pwr_off_req`` rising to ``pwr_off_ack`` rising
-     - until the packet in progress and every packet already in the lanes
-       have been scanned and their records have left (see below)
+     - until every packet taken before ingress holds ``s_axis_tready`` low,
+       the one in progress included, has been passed or scanned, the report
+       merge has picked each PKT_END from its lane, and every lane read has
+       returned (see below)
    * - ``pwr_off_req`` falling to ``pwr_off_ack`` falling
      - 291 cycles (323 ns)
    * - release of ``rst_n`` with ``pwr_off_req`` low to ``pwr_off_ack``
@@ -154,8 +164,10 @@ synchronizer, one cycle in the off state and the acknowledge register. The
 testbench checks both exactly (specification, Latency). ``pwr_off_ack`` is high
 in reset, and ``pwr_iso_en`` must be high until it falls.
 
-The drain has no fixed bound, because records must leave and egress can be
-held. With egress ready it is set by the payload already admitted. One flow
+The drain has no fixed bound. Records can still wait in the report buffers
+when ``pwr_off_ack`` rises, and they leave after it in each flow's order, so a
+held egress stops the drain only once the report buffers are full. With egress
+ready the drain is set by the payload already admitted. One flow
 scans at least one byte every four cycles, and at least four bytes every
 seven cycles when no hit ends mid-tuple. A lane's buffer holds at most 4,096
 bytes, which drain in 7,168 cycles (8.0 us) at four bytes every seven cycles.
@@ -532,7 +544,8 @@ Coordinates are bump centres.
      - u_lane2
 
 Static IR drop inside the block is held to 3% of each rail at 1.25 times peak
-power, shared as 1.0% in each lane and 2.0% in the top. The drop in the
+power at the slow corner (SS, 0.63 V, 100 C), shared as 1.0% in each lane and
+2.0% in the top. The drop in the
 package and bumps is outside this budget.
 
 .. list-table:: Macro power at peak load
@@ -1121,80 +1134,25 @@ Version 2
 ---------
 
 Version 2 of the cluster is the same hard block with bit 8 of the status word
-added and the IDCODE's version field set to 2, made in metal alone on the
-top's layout of release 1.2 (specification, Version 2). Its ports and pins,
-outline, clocks, modes, constraints, supplies, UPF, bump sites, scan chains
-and lane views are those of release 1.2. Bit 8, egress held, tells software
-that the block held a record on ``m_axis`` against ``m_axis_tready`` low since
-the last STATUS_READ, and a STATUS_READ clears it. The TAP reads IDCODE
-``32'h2a7c0001`` and keeps bit 8 of its STATUS register at zero, so a JTAG
-reader cannot see the flag (``doc/interface.rst``, Version 2).
-
-The change uses ten spare cells of the groups ``spare_g096`` and
-``spare_g035`` and trades the ties of version bits 28 and 29. The four
-``spare_version`` ties stay open, so a later version can still use them, a
-bit's own tie or another bit's tie. The new flop is on no chain, and 5 gates of
-its input cone (14 pins) are observed by no scan flop, port or macro pin, so
-a chip's scan patterns cannot cover them. The paths from ``m_axis_tready``
-into the egress port register lose 6.4 ps of setup slack at SS by the
-layout's own extraction, because the change taps a leaf of that register's
-enable tree. The Liberty models of version 2 are written from its own
-database and sign-off, and carry this.
-
-.. list-table:: Spare cells that version 2 uses
-   :header-rows: 1
-
-   * - cell
-     - function
-     - nets
-   * - ``spare_g096_dffhqn0``
-     - the egress-held flag (``QN``), plain flop on no chain
-     - D ``v2_held_next_n``, QN ``v2_held``, CLK on its base clock leaf
-   * - ``spare_g096_inv0``
-     - flag inverted
-     - A ``v2_held``, Y ``v2_held_n``
-   * - ``spare_g096_nor20``
-     - flag kept while no STATUS_READ pair is taken
-     - A ``v2_held_n``, B ``v2_taken_far``, Y ``v2_keep``
-   * - ``spare_g096_oai220``
-     - next value, inverted: out of reset, set by a hold or kept
-     - A1, A2 ``net4464`` (reset tree), B1 ``_023180_`` (port register
-       holds), B2 ``v2_keep``, Y ``v2_held_next_early``
-   * - ``spare_g096_buf0``
-     - hold fix on the path from ``m_axis_tready``
-     - A ``v2_held_next_early``, Y ``v2_held_next_n``
-   * - ``spare_g035_inv0``
-     - STATUS_READ pair taken
-     - A ``net2757`` (status select, low active), Y ``v2_taken``
-   * - ``spare_g035_buf0``
-     - repeater to the egress group
-     - A ``v2_taken``, Y ``v2_taken_far``
-   * - ``spare_g035_nand20``
-     - flag read into the pair
-     - A ``v2_taken``, B ``v2_held``, Y ``v2_status_n``
-   * - ``spare_g035_inv1``
-     - the base's data bit 72, inverted
-     - A ``_050033_``, Y ``v2_data_n``
-   * - ``spare_g035_nand21``
-     - data bit 72 of the READ pair (status bit 8)
-     - A ``v2_data_n``, B ``v2_status_n``, Y ``v2_data_new`` on
-       ``u_config.top_data_q[72]/D``
+added and the IDCODE's version field set to 2 (specification, Version 2). It
+is laid out by the same flow from its own sources, so its ports and pins,
+outline, clocks, modes, constraints, supplies, UPF, bump sites and lane views
+are those of the base. Bit 8, egress held, tells software that the block held a
+record on ``m_axis`` against ``m_axis_tready`` low since the last STATUS_READ,
+and a STATUS_READ clears it. The TAP reads IDCODE ``32'h2a7c0001`` and keeps
+bit 8 of its STATUS register at zero, so a JTAG reader cannot see the flag
+(``doc/interface.rst``, Version 2).
 
 ``make handoff`` also runs ``make handoff-v2``, which writes version 2's
 views to ``build/handoff/pme_cluster_v2/`` with the base's file names, and
-the cell is still ``pme_cluster``. The GDS is ``build/pme_cluster_v2/final.gds``
-and the netlist ``build/pme_cluster_v2/final.v``. The LEF abstract, the
-Liberty models of the three corners and the SDC files of the three modes are
-written by the base's hand-off session from version 2's database, with the
-parasitics of version 2's sign-off, which are also copied as its SPEF. The UPF
-and the bump sites are the base's. ``make view-checks-v2`` runs the LEF,
-Liberty and SDC checks of Hand-off views on these views. ``make handoff-v2``
-compares the abstract with the base's by content, pin by pin and layer by layer,
-and lists every difference (``scripts/lef_compare.py``). On this machine's build of
-version 2 (``runs/v2_eco.rst``) the two abstracts are equal in content: 373 pins with
-1,892 shapes and 18,998 obstruction shapes. Only the order of the supply pins in the
-file differs, since version 2's database is read from its DEF. A chip that has placed
-the base's abstract can take version 2's without a change to its floorplan or routing.
+the cell is still ``pme_cluster``. The LEF abstract, the Liberty models of the
+three corners and the SDC files of the three modes are written by the base's
+hand-off session from version 2's database, with the parasitics of version 2's
+sign-off, which are also copied as its SPEF. ``make view-checks-v2`` runs the
+LEF, Liberty and SDC checks of Hand-off views on these views. The pins of the
+two abstracts are placed by the same script, but the obstructions follow each
+layout's own routing, so a chip that changes from one version to the other
+takes the new abstract.
 
 Open items and limits
 ---------------------

@@ -61,7 +61,8 @@ Ports
      - out
      - 1
      - clk_core
-     - low while in reset, during a power-off drain, and when buffers are full
+     - low while in reset, during a power-off drain or the wait after the
+       inspect enable is cleared, and when buffers are full
    * - ``m_axis_tdata``
      - out
      - 128
@@ -146,8 +147,8 @@ Ports
 Ingress
 -------
 
-Every packet carries its tag in ``s_axis_tuser`` on its first beat. Later beats'
-``tuser`` is ignored.
+Every packet carries its tag in ``s_axis_tuser`` on its first beat. Bit 23 is 0
+on every beat but a packet's first, and bits 22:0 of later beats are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -228,7 +229,8 @@ A READ is a pair of records that always fills one beat: the header in bits
    * - 55:52
      - lane number 0 to 3, or ``4'hf`` for a top table
    * - 51:48
-     - status: 0 done, 1 refused (lanes off), 2 unknown opcode
+     - status: 0 done, 1 refused (``pwr_off_ack`` high), 2 unknown opcode. With
+       status 1 or 2 the data is zero.
    * - 47:32
      - tag of the command
    * - 31:20
@@ -290,7 +292,8 @@ Beats with a partial ``tkeep`` are ignored. Commands take effect in order.
      - BANK_WRITE
      - lanes
      - bit 9 bank (0 A, 1 B), bits 8:0 bucket
-     - slot 1; the bucket becomes {data, staged slot 0}
+     - slot 1; the bucket becomes {data, staged slot 0}. The staged slot keeps
+       its value until the next STAGE or lane reset.
    * - 3
      - PATTERN_WRITE
      - lanes
@@ -330,7 +333,8 @@ Beats with a partial ``tkeep`` are ignored. Commands take effect in order.
      - HASH_READ
      - lanes
      - as HASH_WRITE
-     - returns the matrix row in bits 31:0, zero for rows 9 to 15
+     - returns the matrix row in bits 31:0, zero for rows 9 to 15. Other data
+       bits are zero.
    * - 11
      - HMASK_READ
      - lanes
@@ -340,7 +344,7 @@ Beats with a partial ``tkeep`` are ignored. Commands take effect in order.
      - GROUP_READ
      - top
      - as GROUP_WRITE
-     - returns the root state in bits 10:0
+     - returns the root state in bits 10:0. Other data bits are zero.
    * - 13
      - STATUS_READ
      - top
@@ -349,11 +353,12 @@ Beats with a partial ``tkeep`` are ignored. Commands take effect in order.
 
 Opcodes 14 and 15 return a READ with status 2 and lane field ``4'hf``. Writes return nothing when they
 succeed. A lane read returns one READ for each lane in its mask, lowest lane
-first. While the lanes are off or powering up (``pwr_off_ack`` high), a lane command of
-any kind returns one READ with status 1 for each lane in its mask and changes
-nothing. Once ``pwr_off_ack`` has fallen, a lane command waits until every lane in
-its mask shows its ready through the clamps. Unused address and data
-bits are ignored.
+first. A lane command of any kind that is decoded while the lanes are off or
+powering up (``pwr_off_ack`` high) returns one READ with status 1 for each lane
+in its mask and changes nothing. The edges at which this is decided are given
+in Power-controller handshake. A lane command decoded after ``pwr_off_ack`` has
+fallen waits until every lane in its mask shows its ready through the clamps.
+Unused address and data bits are ignored.
 
 .. list-table:: Status word
    :header-rows: 1
@@ -363,7 +368,8 @@ bits are ignored.
    * - 3:0
      - lane ready, one bit a lane
    * - 4
-     - lanes on (the sequencer's state)
+     - lanes on: 1 in the sequencer's on and drain states, 0 in its off, reset
+       and clear states, so always the complement of bit 6
    * - 5
      - inspect enable
    * - 6
@@ -374,6 +380,12 @@ bits are ignored.
      - zero
    * - 63:32
      - payload packets accepted since reset, modulo 2^32
+
+A payload packet is counted two edges after ingress has passed it uninspected
+or found its context. A STATUS_READ samples the word at the edge at which its
+READ pair is formed (edge 6 after the command's beat on an idle cluster), so
+its count holds exactly the payload packets that arrived before its
+configuration packet.
 
 Version 2 of the top uses bit 8 (Version 2).
 
@@ -456,7 +468,9 @@ retries. A hit that leaves bytes of the packet continues the scan. A miss sets
 the state to the root and keeps the packet's remaining bytes, at most three,
 in the context. They are scanned ahead of the flow's next packet, and their
 offsets count back from it, so no match is reported in them. The PKT_END of the
-packet follows the step that ends it.
+packet follows the step that ends it. A packet of zero bytes leaves the flow's
+state and kept bytes as they are, provided that the root's byte masks select
+tuple byte 3 (as the table compiler's do).
 
 Flows and contexts
 ------------------
@@ -473,8 +487,14 @@ The inspect enable is cleared by ``rst_n`` and when ``pwr_off_ack`` rises, becau
 the lanes come back with empty tables. While the inspect enable is clear or the
 lanes are off, every payload packet is
 answered by a PKT_END with the inspected flag clear, and no flow is bound.
-Clearing the inspect enable, like a power-off request, takes effect at the next
-packet boundary, after every packet in the lanes has its PKT_END.
+Setting the inspect enable takes effect from the first payload packet after the
+configuration packet. Clearing it takes effect from the same packet, which
+waits until every packet in the lanes has its PKT_END, and ingress meanwhile
+holds ``s_axis_tready`` low from its next packet boundary. While the enable
+is clear, every binding is dropped once no packet is in flight, so a flow's
+next inspected packet is bound anew, is scanned from its group's root, and
+has the restart flag in its PKT_END. No occurrence spans an uninspected
+packet.
 
 Power-controller handshake
 --------------------------
@@ -495,6 +515,34 @@ The lanes share ``VDD_LANE``. The top stays on ``VDD``.
 #. The controller drops ``pwr_iso_en`` only after ``pwr_off_ack`` has fallen.
    The top ignores a lane until its ready is seen through the clamps.
 #. Configuration reloads the tables and sets the inspect enable.
+
+A lane command is refused or carried out by the sequencer's state in the cycle
+in which the configuration unit decodes it, and a payload packet is inspected
+or not by that state and the inspect enable in the cycle in which ingress
+resolves its header.
+
+.. list-table:: Decision points on an idle cluster
+   :header-rows: 1
+
+   * - taken at edge 0
+     - decided in the cycle that ends at edge
+     - ``pwr_off_ack`` seen low at that edge
+     - ``pwr_off_ack`` seen high at that edge
+   * - first beat of a payload packet
+     - 2
+     - inspected if the inspect enable is set
+     - passed uninspected
+   * - beat of a lane command, first of its packet
+     - 4
+     - carried out
+     - refused
+
+Under traffic a decision can come later, never earlier. So every packet and
+command taken while ``pwr_off_ack`` is seen low is decided with the lanes on,
+and so is every one taken at the last 2 edges (a packet) or 4 edges (a
+command) before ``pwr_off_ack`` is first seen low after a power-up. Any other
+one taken while ``pwr_off_ack`` is high is decided with the lanes off on an
+idle cluster, and either way under traffic.
 
 ``pwr_off_ack`` is high in reset. The release of ``rst_n`` runs steps 5 and 6 when
 ``pwr_off_req`` is low.
@@ -522,6 +570,9 @@ Resets
        lane; nothing at the cluster's ports changes
 
 No port accepts a transfer while the logic behind it is in reset.
+``s_axis_tready`` and ``m_axis_tvalid`` are gated by the cluster reset, which
+asserts asynchronously, so both are low from the fall of ``rst_n`` and no beat
+is taken or handed over while the cluster is in reset.
 
 Requests that meet
 ------------------

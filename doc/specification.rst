@@ -38,8 +38,12 @@ ends by ``pme_report_merge``, and leave through ``pme_egress`` two to a beat.
 Records of one flow leave in the order in which the flow's bytes arrived.
 
 Configuration commands write the top's tables directly and reach the lanes as
-table accesses, which the lanes carry out in issue slots between steps, so
-traffic never stops for them. Read commands return READ records on egress.
+table accesses, which the lanes carry out in issue slots between steps, so the
+scan never stops for them. Ingress can stop, though. A configuration packet
+holds the packets behind it until the configuration unit has finished its last
+command, and a lane command can wait up to 32 cycles for an issue slot while
+the lanes are busy, so ``s_axis_tready`` can fall meanwhile. Read commands
+return READ records on egress.
 
 Clocks, resets and modes
 ------------------------
@@ -229,7 +233,12 @@ report buffers are empty the picked records go straight to the egress stage.
 Otherwise they are written one a cycle to the two 256x64 SRAMs in turn and
 read back in the same order. A write takes the SRAM that a read also wants,
 and the next read then finds the other one, so writing and reading each go
-on at one record a cycle while egress is held.
+on at one record a cycle while egress is held. An uninspected PKT_END counts
+as delivered when the merge picks it from the top's stream. The first
+inspected packet after uninspected ones (after INSPECT 1, or after
+``pwr_off_ack`` falls) starts its flow lookup only when every earlier
+uninspected PKT_END has been delivered, so no record of its lane can overtake
+them and each flow's records leave in the order in which its bytes arrived.
 
 Lane units
 ----------
@@ -563,8 +572,9 @@ reasons are these:
   and the root entries cover the only output that a root step can contain.
 
 No occurrence is reported while inspection is off or the lanes are off, in
-the part of a packet that ``rst_n`` cut, or across the packets of a flow whose
-context was released (its next PKT_END carries the restart flag).
+the part of a packet that ``rst_n`` cut, across an uninspected packet, or
+across the packets of a flow whose context was released (the next inspected
+PKT_END carries the restart flag).
 
 Packet tails
 ~~~~~~~~~~~~
@@ -646,7 +656,8 @@ with no packet in flight is released and bound to the new flow. When every
 context has a packet in flight, ingress waits. A released flow loses its
 state and kept bytes, and its next packet is scanned from the root with the
 restart flag set in its PKT_END. A lane reset, ``rst_n`` and a power-off drop
-every binding to the lanes concerned.
+every binding to the lanes concerned. While the inspect enable is clear, every
+binding is dropped once no packet is in flight.
 
 A lane needs four active flows to step every cycle, so the throughput cases
 bind at least 16 flows (the workload binds 24, one to every context). Every
@@ -773,6 +784,42 @@ packets draining. The jumbo figure covers its one packet whole. The figures
 below were measured on the RTL in the simulator, with the macros' behavioural
 models, by the sign-off run of commit ``044d1ce``.
 
+.. list-table:: Workloads of the measured phases
+   :header-rows: 1
+
+   * - bench case
+     - traffic
+   * - ``workload``
+     - 24 flows, eight in each of rule groups 1 to 3, one bound to each
+       context. Every flow sends the same 16 lengths of 64 to 512 bytes in an
+       order of its own, and round r holds every flow's r-th packet in a new
+       random order. The phase has 384 packets, 104,280 bytes and 203 matches,
+       one per 514 bytes.
+   * - ``retry``
+     - the same with 14 lengths in steps of 4 bytes, 336 packets and 81,600
+       bytes, and no match. Every tuple is three filler bytes and the first
+       byte of a pattern, so every step but a flow's first retries.
+   * - ``large``
+     - 16 flows over groups 1 to 3, four bound in each lane, each sending three
+       1,500-byte packets, and round r holds every flow's r-th packet in a new
+       random order. The phase has 48 packets, 72,000 bytes and 142 matches,
+       one per 507 bytes. The jumbo figure is one 5,000-byte packet of one
+       flow, sent alone after them.
+   * - ``midtuple``
+     - 16 flows of one group, in ten rounds of one packet a flow, each round
+       in a new random order. A packet holds 0 to 7 filler bytes, 20 to 100
+       copies of '/..', one of '/etc/passwd', '/boot.ini', '/x' or nothing,
+       and 0 to 7 filler bytes. The phase has 160 packets, 30,141 bytes and
+       9,457 matches, one record per 3.13 bytes.
+   * - ``config_peak``
+     - 24 flows of group 1, in rounds of one packet a flow (the fourth cut
+       short), each round in a new random order. A packet holds 32 to 96 four-byte patterns back to
+       back, so every tuple has a match. The phase has 80 packets, 21,352
+       bytes and 5,528 matches, and three configuration packets among them
+       return 45 lane READ pairs. The two records a cycle come from the
+       payload, since READ pairs leave at about one pair in five cycles for
+       back-to-back top reads.
+
 .. list-table:: Measured throughput
    :header-rows: 1
 
@@ -869,10 +916,11 @@ that difference is listed as the window residue.
 
 Ingress loses only its partial beats and a little time on a full write FIFO.
 The largest loss at the lanes is a lane with no packet for its idle contexts,
-because the workload sends each round's packets in random order and one lane's
-buffer can hold several while another's holds none. The packet-start slots,
-retries, short tuples and mid-tuple hits are part of the workload, and one lane
-alone (``lane_workload``) loses 0.127 bytes a cycle to them.
+because each round of the workload, one packet of every flow, comes in a new
+random order, and one lane's buffer can hold several while another's holds
+none. The packet-start slots, retries, short tuples and mid-tuple hits are part
+of the workload, and one lane alone (``lane_workload``) loses 0.127 bytes a
+cycle to them.
 
 The ``midtuple`` payload is bound by its records. In its window the report
 buffers never hold a record, the merge passes every pick straight to egress,
@@ -1006,8 +1054,9 @@ The 272 cycles of the clear state are the 256 cycles that a lane takes to
 clear its macros and a margin of 16. A drain holds ``s_axis_tready`` low from
 the next packet boundary, so no later packet of a flow overtakes an earlier
 one. While ``pwr_off_ack`` is high (lanes off or powering up), every payload
-packet gets a PKT_END marked uninspected, a lane command returns one READ with
-status 1 for each lane in its mask and changes nothing, and no flow is bound.
+packet that ingress resolves gets a PKT_END marked uninspected, every lane
+command decoded returns one READ with status 1 for each lane in its mask and
+changes nothing, and no flow is bound.
 The rise of ``pwr_off_ack`` clears the inspect enable, because the lanes come
 back with empty tables. Once ``pwr_off_ack`` has fallen, the top ignores a
 lane's valids until its ``lane_ready`` is seen through the clamps, and a lane
@@ -1088,7 +1137,10 @@ since those are the places where the lane's current reaches its M6 straps. The
 pieces join into the same strap, so the layout and the top's grid do not
 change.
 
-Static IR drop is held to 3% of each rail at 1.25 times peak power. The drops
+Static IR drop is held to 3% of each rail at 1.25 times peak power, at the
+slow corner (SS, 0.63 V, 100 C) where the targets hold. Since the macros'
+power is fixed in mW, their current is 0.7 / 0.63 = 1.11 times that at the
+typical supply, and the drop in percent of the supply 1.23 times. The drops
 of the two levels add, so the limit is shared as 1.0% in the lane and 2.0% in
 the top at 1.25 times peak, which is 1.0 / 1.25 = 0.8% and 2.0 / 1.25 = 1.6%
 at peak. Peak power is every lane stepping each cycle with both banks read,
@@ -1360,13 +1412,13 @@ Sizes and margins
      - 5
      - 48,000
    * - ``pme_cluster`` own
-     - 62,000
-     - 61,368 at synthesis
+     - 16,000
+     - 63,306 at synthesis (missed)
      - 6
-     - 96,000
+     - 48,000 (1.5 x 32,000)
    * - total
-     - 4 x 24,000 + 62,000 = 158,000
-     - about 156,000 at synthesis
+     - 4 x 24,000 + 16,000 = 112,000
+     - about 158,000 at synthesis
      - 4 x 5 + 6 = 26
      -
 
@@ -1376,15 +1428,15 @@ Sizes and margins
 range allows. Throughput holds across the range, because four contexts a lane
 are enough for the peak.
 
-Most of the top's own logic is storage in flops, where every bit costs a scan
-flop, the multiplexer that holds it, and a share of a read multiplexer. The
-first plan of 48,000 cells allowed about 7,000 such bits. The top holds about
-10,000, because the loss table of the Throughput section put 0.23 bytes a cycle
-of the peak on full write FIFOs: twelve entries instead of six add 3,072 bits,
-and 32 chunks instead of 16 add about 1,000 bits of chunk state. The plan was
-therefore raised to 62,000 cells, which the top meets at synthesis, within its
-sign-off limit of 96,000. The units
-that account for the storage are these:
+The top misses its size. Most of its own logic is storage in flops, where
+every bit costs a scan flop, the multiplexer that holds it, and a share of a
+read multiplexer, and the top holds about 10,000 such bits. The loss table of
+the Throughput section put 0.23 bytes a cycle of the peak on full write FIFOs,
+so twelve entries instead of six add 3,072 bits, and 32 chunks instead of 16
+add about 1,000 bits of chunk state. With 16,481 registers the top counts
+63,306 cells at synthesis, four times the 16,000 planned and above sign-off's
+limit of 48,000, whose size check fails at both versions of the top
+(``signoff/pending``). The units that account for the storage are these:
 
 .. list-table:: Storage in the top's flops
    :header-rows: 1
@@ -1408,6 +1460,14 @@ that account for the storage are these:
    * - ``pme_flow_table``
      - 24 x (16 + 4 + 5) = 600
      - flow IDs, packets in flight and use order, with 24 flow-ID compares
+
+The extra cells cost die area. The spine's height is set by the larger of
+the payload buffers' height with the clamp bands (94.80 um) and the cells'
+area at the spine's utilization of 0.35 with the macros (111.73 um). At the
+16,000 planned cells the second would be about 45 um, so the spine would be
+95.04 um high, on the grid of two rows, instead of 111.78 um. The die would
+be 303.59 x 363.42 um instead of 303.59 x 380.16 um, 5,082 um2 (4.4%)
+smaller. Any top below about 51,000 cells would have that die.
 
 .. list-table:: Main margins
    :header-rows: 1
@@ -1438,8 +1498,8 @@ that account for the storage are these:
      - 48,000 in sign-off
      - 48,000 / 23,648 = 2.03
    * - top cells
-     - 96,000 in sign-off
-     - 96,000 / 61,368 = 1.56
+     - 48,000 in sign-off
+     - 48,000 / 63,306 = 0.76, missed
    * - SLVT share
      - at most 28% of cells
      - 0.14% in the routed lane, 2.28% in the routed top (route 13)
@@ -1451,20 +1511,15 @@ Version 2
 ---------
 
 Version 2 of the top adds bit 8 of the status word, egress held, and sets the
-IDCODE's version field to 2 (``32'h2a7c0001``). It is made in metal alone on
-the top's layout of release 1.2. Every cell of the base keeps its master,
-place and orientation, and only wires, vias and the pins of placed cells
-change. The lane is not changed, and its layout and views of release 1.2 are
-used as they are. No port, clock, mode or other register changes. What is
-seen at the ports is given in ``doc/interface.rst``, Version 2.
+IDCODE's version field to 2 (``32'h2a7c0001``). The lane is the same in both
+versions. No port, clock, mode or other register changes. What is seen at the
+ports is given in ``doc/interface.rst``, Version 2.
 
-The base's RTL, model, testbenches, constraints and flow scripts stay as they
-are, so make still rebuilds release 1.2. The change is held in
-``eco/rtl.patch`` (``pme_config``, ``pme_egress``, ``pme_cluster`` and the
-IDCODE in ``pme_pkg``) and ``eco/bench.patch``, which make applies to a copy
-of ``rtl/`` and ``tb/`` in ``build/pme_cluster_v2/src``. The design file
-``designs/pme_cluster_v2.json`` names that copy. The transaction model is not
-changed.
+The change is held in ``eco/rtl.patch`` (``pme_config``, ``pme_egress``,
+``pme_cluster`` and the IDCODE in ``pme_pkg``) and ``eco/bench.patch``, which
+make applies to a copy of ``rtl/`` and ``tb/`` in
+``build/pme_cluster_v2/src``. The design file ``designs/pme_cluster_v2.json``
+names that copy. The transaction model is not changed.
 
 Egress held
 ~~~~~~~~~~~
@@ -1487,9 +1542,7 @@ hold only when a second record arrives behind the held one, and a cycle late
 (``doc/design_review.rst``, VR-1).
 
 The TAP's STATUS register copies the low half of the status word on ``tck``.
-In version 2 its copy keeps bit 8 at zero, because a copy of the flag would
-need a flop on the ``tck`` tree and the spare flops are clocked by
-``clk_core``.
+In version 2 its copy keeps bit 8 at zero.
 
 Edges of a STATUS_READ
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1615,228 +1668,20 @@ none.
      - 1
      - 0
 
-Layout
-~~~~~~
+Layout and sign-off
+~~~~~~~~~~~~~~~~~~~
 
-The version 2 stage (``flow/v2/``, ``make v2``) first compares both levels
-with the digest of release 1.2 (``make base-check``) and stops if they
-differ. It then works on the base top's ECO database, whose DEF sign-off
-judged:
+Version 2 is laid out by the top's own flow, from the patched copy, in
+``build/pme_cluster_v2`` (``make v2``). The floorplan, grid, pins and bump
+table are those of the base, since the scripts derive them from the same
+settings and macros. ``signoff/pme_cluster_v2.toml`` includes the locked
+limits of ``pme_cluster`` and differs from the base's configuration only in
+its design file and layout files. ``make own-checks-v2`` runs the project's
+own checks of the top on version 2's layout, bench and package, with version 2
+as the released version, together with ``make v2-directed-netlists``.
 
-#. ``patch.tcl`` checks the driver of each base net that it reads, chooses the
-   spare groups, connects ten spare cells, moves the D input of the record's
-   data bit and trades the ties of version bits 28 and 29. The 18 nets whose
-   pins changed lose their wiring.
-#. ``route.tcl`` routes those nets in a scratch session.
-#. ``scripts/def_splice.py`` writes the base's DEF with the connections and
-   wiring of those nets taken from the scratch session.
-#. ``finish.tcl`` reads that DEF, writes the database, the DEF and the
-   netlist, and only then extracts parasitics and reports timing.
-#. The GDS is streamed and merged with the lanes' layout as the base's is.
-
-No placement step runs and the fill does not change. The routed top has
-72,451 cells and 11,496.8 um2 of cell area, as the base has
-(``build/pme_cluster_v2/final_figures.txt``,
-``build/pme_cluster/eco_figures.txt``).
-
-The change reads four nets of the base. ``patch.tcl`` stops unless each is
-driven by the master listed.
-
-.. list-table:: Base nets read by version 2
-   :header-rows: 1
-
-   * - net
-     - driver
-     - meaning
-   * - ``_023180_``
-     - ``INVx2_ASAP7_75t_SL``
-     - high while the egress port register holds its record (its enable
-       low), a leaf of the enable's buffer tree in the egress strip
-   * - ``net4464``
-     - ``BUFx4_ASAP7_75t_R``
-     - a leaf of the reset tree beside the egress strip, high out of reset
-   * - ``net2757``
-     - ``BUFx5_ASAP7_75t_R``
-     - low when a STATUS_READ pair is taken out of reset, a leaf of the
-       status select
-   * - ``_050033_``
-     - ``NAND2x1_ASAP7_75t_R``
-     - the base's D input of ``u_config.top_data_q[72]``, bit 8 of a READ
-       pair's data
-
-For each of two of these nets the patch takes the nearest spare group whose
-cells are all still tied, measured from the net's driver to the group's first
-flop. These are ``spare_g096``, 10.3 um from the driver of ``_023180_``, and
-``spare_g035``, 10.6 um from the driver of ``_050033_``
-(``build/pme_cluster_v2/patch.log``). Their centres are at (261.1, 212.2) um
-and (249.1, 151.9) um (``doc/spare_groups.csv``). The egress group holds the
-flag and computes its next value, and the configuration group computes the
-record's data bit:
-
-* next ``v2_held`` = ``net4464 and (_023180_ or (v2_held and not v2_taken))``
-* ``v2_data_new`` = ``_050033_ or (v2_taken and v2_held)``
-
-The flop stores the complement of the next value (``v2_held_next_n``), so its
-``QN`` output is the flag. Its clock pin was connected by the base's clock tree, as every spare
-flop's is, so no clock wire changes. While the pair taken is not a
-STATUS_READ, ``v2_taken`` is low and the data bit keeps the base's value.
-
-.. image:: images/pme_cluster_v2.png
-   :width: 350
-   :alt: version 2's change: used spares in green, other spares in magenta, new wires in yellow
-
-The picture (``make v2-picture``, drawn from version 2's routed layout) spans the two
-groups and the wires between them: the used spare cells are green, the unused spare
-groups magenta and the changed nets' wiring yellow; ``spare_g096`` is at the top,
-beside the egress strip, and ``spare_g035`` at the bottom, beside the configuration
-unit. The version ties lie beside the TAP, outside this frame.
-
-.. list-table:: Spare cells used by version 2
-   :header-rows: 1
-
-   * - cell
-     - master
-     - pins
-     - use
-   * - ``spare_g096_dffhqn0``
-     - ``DFFHQNx1``
-     - D ``v2_held_next_n``, QN ``v2_held``
-     - the flag
-   * - ``spare_g096_inv0``
-     - ``INVx1``
-     - A ``v2_held``, Y ``v2_held_n``
-     -
-   * - ``spare_g096_nor20``
-     - ``NOR2x1``
-     - A ``v2_held_n``, B ``v2_taken_far``, Y ``v2_keep``
-     - flag set and no STATUS_READ pair taken
-   * - ``spare_g096_oai220``
-     - ``OAI22x1``
-     - A1 and A2 ``net4464``, B1 ``_023180_``, B2 ``v2_keep``, Y
-       ``v2_held_next_early``
-     - complement of the next value
-   * - ``spare_g096_buf0``
-     - ``BUFx2``
-     - A ``v2_held_next_early``, Y ``v2_held_next_n``
-     - hold fix on the path from ``m_axis_tready``
-   * - ``spare_g035_inv0``
-     - ``INVx1``
-     - A ``net2757``, Y ``v2_taken``
-     - STATUS_READ pair taken
-   * - ``spare_g035_buf0``
-     - ``BUFx2``
-     - A ``v2_taken``, Y ``v2_taken_far``
-     - repeater for the 74.7 um wire to ``spare_g096``
-   * - ``spare_g035_nand20``
-     - ``NAND2x1``
-     - A ``v2_taken``, B ``v2_held``, Y ``v2_status_n``
-     -
-   * - ``spare_g035_inv1``
-     - ``INVx1``
-     - A ``_050033_``, Y ``v2_data_n``
-     -
-   * - ``spare_g035_nand21``
-     - ``NAND2x1``
-     - A ``v2_data_n``, B ``v2_status_n``, Y ``v2_data_new``
-     - new D input of ``u_config.top_data_q[72]``
-
-The version field goes from 1 to 2, so bit 28 changes from 1 to 0 and bit 29
-from 0 to 1, and the two bits trade ties.
-``u_tap.g_version[0].u_bit.u_gate/B`` moves from ``_018210_``, its own
-``TIEHI``, to ``_018211_``, the ``TIELO`` of bit 29, and
-``u_tap.g_version[1].u_bit.u_gate/B`` moves from ``_018211_`` to
-``_018210_``. Every tie keeps a load, and the four ``spare_version`` ties
-stay open. The spare ties beside bits 28 and 29 were used first, and
-sign-off's frozen check then gave ``cells_added`` 2, because those ties have
-no connection in the base. A sign-off run of the same layout without the
-version change gave 0.
-
-The scratch session reads the patched DEF and turns the wiring of every
-other net (72,313 nets, 1,904,292 shapes) into special wiring, which the
-router takes as fixed metal and does not move. The 18 nets are routed on M2
-to M5 and reach M1 only by the vias onto their pins, with 305 um of wire and
-400 vias (``build/pme_cluster_v2/route.log``). An incremental route of the
-database would move neighbouring nets and the clock trunks whatever their
-wire type (``doc/design_review.rst``, VR-3). The router's final check reports
-18 spacing markers on M4 between ``VDD`` and ``scan_out[7]``,
-``scan_out[14]``, ``scan_out[18]`` and ``scan_out[19]`` at the east edge.
-These nets are held and not spliced, and the base's ECO stage reports the
-same 18 markers (``build/pme_cluster/eco_drc.rpt``).
-
-The splice takes only the listed nets from the scratch DEF and stops when a
-net that is not listed has other pins than in the base (``make
-v2-splice-faults`` shows this on a scratch DEF with one pin removed). The
-database, DEF and netlist are written before extraction, because extraction
-drops the router's patches (``doc/design_review.rst``, VR-4).
-
-Timing
-~~~~~~
-
-Timing closes with what the spares give. ``spare_g096_buf0`` is a hold fix on
-the path from ``m_axis_tready``, whose input delay is 0 at its earliest, and
-adds 12.9 ps to it at FF. ``spare_g035_buf0`` drives the long wire between
-the groups. The tap on ``_023180_`` loads the inverter that drives it, so the
-paths from ``m_axis_tready`` into the egress port register lose 6.4 ps, and
-one of them is now the worst setup path of the layout. The figures below are
-the layout's own extraction in ``func`` at SS for setup and at FF for hold
-(``build/pme_cluster_v2/final_*.rpt`` and ``build/pme_cluster/eco_*.rpt``).
-
-.. list-table:: Slack by the layout's own extraction (ps)
-   :header-rows: 1
-
-   * - path
-     - base, ECO stage
-     - version 2
-   * - worst setup
-     - +78.5 (``u_report_merge.last_q[0]`` to ``record_q[75]``)
-     - +77.7 (``m_axis_tready`` to ``u_egress.out_data_q[54]``)
-   * - ``m_axis_tready`` to ``u_egress.out_data_q[54]``, setup
-     - +84.1
-     - +77.7
-   * - worst hold
-     - +8.5
-     - +8.5
-   * - ``u_config.op_q[3]`` to ``spare_g096_dffhqn0``, setup
-     -
-     - +112.5
-   * - ``u_config.op_q[2]`` to ``u_config.top_data_q[72]``, setup
-     -
-     - +208.6
-   * - ``m_axis_tready`` to ``spare_g096_dffhqn0``, hold
-     -
-     - +16.7
-   * - ``spare_g096_dffhqn0`` to ``u_config.top_data_q[72]``, hold
-     -
-     - +79.2
-
-Scan
-~~~~
-
-The new flop is a plain ``DFFHQNx1`` on no chain, as every spare flop is, so
-its state is not shifted and the chains keep the lengths of route 13. Gates
-whose only way out is that flop are not observed in scan test.
-``scripts/scan_loss.py`` (``make scan-loss`` in version 2's own checks)
-finds 32 gates in the flop's input cone, of which 5, with 14 pins, reach no
-scan flop, port or macro pin by another path: ``spare_g035_buf0``,
-``spare_g096_buf0``, ``spare_g096_inv0``, ``spare_g096_nor20`` and
-``spare_g096_oai220`` (``build/checks_v2/scan_loss.txt``). The gates of the
-data bit are observed through the scan flop ``u_config.top_data_q[72]``. A
-fault in the lost gates or in the flag is found only by a functional test
-such as ``egress_held``.
-
-Sign-off
-~~~~~~~~
-
-``signoff/pme_cluster_v2.toml`` includes the locked limits of
-``pme_cluster``, so version 2 is held to the top's bars. Its design is the
-patched RTL, and its synthesized netlist for equivalence is the patched RTL
-synthesized as the base's is. Its ``[frozen]`` start is the base top's ECO
-DEF, with ``ports``, ``clock_tree``, ``placement``, ``base_layers``,
-``pins``, ``pin_order`` and ``outline`` kept and V5 to V9 and M6 to M9
-listed as unchanged layers. Its goals hold ``cells_added``,
-``cells_removed``, ``cells_resized`` and ``cells_moved`` at 0 and
-``nets_rerouted`` at 18 at most. ``make signoff`` builds the lane, the base
-top and version 2, runs sign-off on all three, and then runs the project's
-own checks of both tops. ``make own-checks-v2`` runs those that read the
-top's layout on version 2's layout, bench and package, with the used spares
-listed and version 2 as the released version.
+Version 2 was first made in metal alone on release 1.2's top layout, using
+its spare cells. The scripts of that change (``flow/v2/*.tcl``,
+``flow/v2/metal.mk``, ``scripts/def_splice.py`` and the checks that only it
+needs) stay in the tree outside the build and CI. They run at commit
+``0d681c0``, whose base is the layout of release 1.2.

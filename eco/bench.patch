@@ -1,6 +1,7 @@
---- a/tb/pme_cluster_tb.sv
-+++ b/tb/pme_cluster_tb.sv
-@@ -191,6 +191,26 @@
+diff -ruN a/tb/pme_cluster_tb.sv b/tb/pme_cluster_tb.sv
+--- a/tb/pme_cluster_tb.sv	2026-12-22 14:16:37.854004941 +0000
++++ b/tb/pme_cluster_tb.sv	2026-12-22 14:16:37.856136209 +0000
+@@ -210,6 +210,26 @@
    logic [3:0] tap_instruction;
    int tap_job;
  
@@ -27,7 +28,7 @@
    task automatic fail(input string text);
      $display("%s", text);
      $display("BENCH FAIL %s cycle %0d", phase_label, cycle);
-@@ -318,6 +338,56 @@
+@@ -337,6 +357,56 @@
      end
    endtask
  
@@ -84,7 +85,7 @@
    always @(negedge rst_n) if (running)
      reset_fell = 1'b1;
  
-@@ -325,6 +395,7 @@
+@@ -356,6 +426,7 @@
      cycle++;
      if (cycle > WATCHDOG_CYCLES)
        fail("watchdog: the run is too long");
@@ -92,7 +93,7 @@
  
      // reset
      if (!rst_n)
-@@ -420,6 +491,10 @@
+@@ -451,6 +522,10 @@
        end
        if (!in_discard && in_config && s_axis_tkeep == 16'hffff && s_axis_tdata[127:124] == OP_INSPECT)
          inspect_expected = s_axis_tdata[0];
@@ -103,7 +104,7 @@
      end
      if (!rst_n || reset_fell) begin
        in_discard = 1'b1;
-@@ -484,6 +559,18 @@
+@@ -530,6 +605,18 @@
          pattern_count = (pattern_count + 1) % pattern_period;
        end
        2: m_axis_tready = hold_release >= 0 && cycle >= hold_release;
@@ -122,7 +123,7 @@
        default: m_axis_tready = 1'b1;
      endcase
      if (pwr_off_req && pwr_off_ack === 1'b1 && !pwr_iso_en) begin
-@@ -1023,6 +1110,266 @@
+@@ -1165,6 +1252,266 @@
      $display("%s: lanes on at cycle %0d", phase_label, cycle);
    endtask
  
@@ -389,7 +390,7 @@
    // the run
  
    initial begin
-@@ -1095,6 +1442,20 @@
+@@ -1245,6 +1592,20 @@
      flows_seen = 0;
      for (int flow = 0; flow < 65536; flow++)
        flow_seen[flow] = 1'b0;
@@ -410,7 +411,7 @@
      phase_label = "reset";
      running = 1'b1;
  
-@@ -1118,11 +1479,18 @@
+@@ -1271,11 +1632,18 @@
        fail("no +case=NAME");
      if (!$value$plusargs("cases=%s", cases_dir))
        cases_dir = "tests/cases";
@@ -432,7 +433,7 @@
      for (int index = 0; index < MAX_PHASES && plan[index] !== PLAN_END; index++)
        if (plan[index][31:24] == 8'h0a)
          violation_expected = 1'b1;
-@@ -1197,6 +1565,8 @@
+@@ -1364,6 +1732,8 @@
          default: fail($sformatf("unknown action %02h", action));
        endcase
      end
@@ -441,7 +442,7 @@
      phase_label = $sformatf("%s end", case_name);
      check.load("", 1'b1, phase_label);
      wait_cycles(IDLE_CYCLES);
-@@ -1206,6 +1576,8 @@
+@@ -1373,6 +1743,8 @@
          fail("isolation was dropped against the rule and the protocol monitor did not flag it");
        $display("protocol monitor flagged %0d violation(s), as the case requires", iso_violations);
      end
@@ -450,8 +451,9 @@
      if (case_name == "workload")
        $display("FIGURE cycles %0d", cycle);
      $display("%s: %0d ingress beats, %0d egress beats, %0d cycles", case_name, in_count, out_beats, cycle);
---- a/tb/pme_record_check.sv
-+++ b/tb/pme_record_check.sv
+diff -ruN a/tb/pme_record_check.sv b/tb/pme_record_check.sv
+--- a/tb/pme_record_check.sv	2026-12-22 14:16:37.854273395 +0000
++++ b/tb/pme_record_check.sv	2026-12-22 14:16:37.856332798 +0000
 @@ -4,6 +4,7 @@
  
    localparam int MAX_RECORDS = 65536;

@@ -1,8 +1,8 @@
 diff --git a/rtl/pme_cluster.sv b/rtl/pme_cluster.sv
-index fb1bedb..7f089f3 100644
+index 658a853..fd250c0 100644
 --- a/rtl/pme_cluster.sv
 +++ b/rtl/pme_cluster.sv
-@@ -405,6 +405,7 @@ module pme_cluster
+@@ -406,6 +406,7 @@ module pme_cluster
    // configuration
    logic config_idle;
    logic [31:0] status;
@@ -10,7 +10,7 @@ index fb1bedb..7f089f3 100644
    logic top_valid;
    logic [127:0] top_data;
    logic top_pair;
-@@ -432,6 +433,7 @@ module pme_cluster
+@@ -433,6 +434,7 @@ module pme_cluster
      .iso_enable(iso_enable),
      .packet_count(packet_count),
      .status(status),
@@ -18,7 +18,7 @@ index fb1bedb..7f089f3 100644
      .cfg_valid(cfg_valid),
      .cfg_op(cfg_op),
      .cfg_addr(cfg_addr),
-@@ -490,7 +492,8 @@ module pme_cluster
+@@ -491,7 +493,8 @@ module pme_cluster
      .m_axis_tkeep(m_axis_tkeep),
      .m_axis_tlast(m_axis_tlast),
      .m_axis_tvalid(m_axis_tvalid),
@@ -29,7 +29,7 @@ index fb1bedb..7f089f3 100644
  
    // jtag
 diff --git a/rtl/pme_config.sv b/rtl/pme_config.sv
-index 6017b4b..46ea775 100644
+index d7b190f..b968b7a 100644
 --- a/rtl/pme_config.sv
 +++ b/rtl/pme_config.sv
 @@ -27,6 +27,7 @@ module pme_config
@@ -40,7 +40,7 @@ index 6017b4b..46ea775 100644
  
    output logic [NUM_LANES-1:0]             cfg_valid,
    output logic [3:0]                       cfg_op,
-@@ -131,10 +132,13 @@ module pme_config
+@@ -130,10 +131,13 @@ module pme_config
    assign emit_now = (state_q == STATE_EMIT) && (pending_q != '0) && !read_valid_q;
  
    // status word
@@ -56,7 +56,7 @@ index 6017b4b..46ea775 100644
  
    // read pair, formed from the command registers, which hold until it is taken
    logic [3:0] top_status;
-@@ -374,6 +378,21 @@ module pme_config
+@@ -372,6 +376,21 @@ module pme_config
      end
    end
  
@@ -79,7 +79,7 @@ index 6017b4b..46ea775 100644
    assign top_data = top_data_q;
    assign top_pair = top_pair_q;
 diff --git a/rtl/pme_egress.sv b/rtl/pme_egress.sv
-index ef3fff2..b06d90b 100644
+index d445cc0..ec17ab1 100644
 --- a/rtl/pme_egress.sv
 +++ b/rtl/pme_egress.sv
 @@ -10,7 +10,8 @@ module pme_egress (
@@ -92,7 +92,7 @@ index ef3fff2..b06d90b 100644
  );
  
    logic         out_valid_q;
-@@ -89,4 +90,7 @@ module pme_egress (
+@@ -91,4 +92,7 @@ module pme_egress (
    assign m_axis_tkeep = out_keep_q;
    assign m_axis_tlast = out_last_q;
  

@@ -86,6 +86,9 @@ class Cluster:
     def lanes_reset(self):
         for tables in self.tables:
             tables.clear()
+        self.unbind()
+
+    def unbind(self):
         self.bindings = [Binding(lane, index) for lane in range(LANES) for index in range(CONTEXTS)]
         self.flows = {}
 
@@ -193,7 +196,11 @@ class Cluster:
         elif op == OP_GROUP_WRITE:
             self.groups[address & 0x3F] = data & 0x7FF
         elif op == OP_INSPECT:
+            # packets that pass uninspected are part of their flows' streams, so no flow keeps
+            # its state across them: clearing the enable drops every binding
             self.inspect = bool(data & 1)
+            if not self.inspect:
+                self.unbind()
         elif op == OP_GROUP_READ:
             records.append((read_header(op, TOP_LANE, STATUS_DONE, tag, address), self.groups[address & 0x3F]))
         elif op == OP_STATUS_READ:

@@ -34,6 +34,9 @@ ISOLATION_VIOLATION = 0x0A
 PAIRED_ENDS = 0x0B
 LATENCY = 0x0C
 SHORT_RESET = 0x0D
+HELD_RESET = 0x0E
+TRAFFIC_POWER_ON = 0x0F
+CONFIG_STALL = 0x10
 RESETS = (CORE_RESET, SHORT_RESET)
 
 FIGURES = {"peak_bytes_per_cycle": 0, "retry_bytes_per_cycle": 1, "large_bytes_per_cycle": 2,
@@ -141,19 +144,26 @@ class Case:
             records += self.model.beat(data, keep, last, user)
             if index == at_beat and action == TRAFFIC_OFF_REQUEST:
                 self.model.request_off()
+            elif index == at_beat and action == TRAFFIC_POWER_ON:
+                self.power_on_at(beats, index)
             elif index == at_beat and action in RESETS and self.lane_mode:
                 self.model.lanes_reset()
             elif index == at_beat and action in RESETS:
                 self.model.core_reset()
                 since_reset = 0
-        if action in RESETS:
+        if action == HELD_RESET:
+            # rst_n falls once the phase's last READ is held on egress, and at_beat is the
+            # pulse in cycles, 0 for one shorter than a cycle
+            self.model.core_reset()
+            self.cycles += 300
+        if action in RESETS + (HELD_RESET,):
             # the phase ends only after pwr_off_ack has fallen
             self.model.lanes_up()
         issued = self.model.steps + self.model.retries - issued
-        if action in RESETS:
+        if action in RESETS + (HELD_RESET,):
             # records of a reset phase are not compared
             records = []
-        if action in RESETS + (TRAFFIC_OFF_REQUEST,):
+        if action in RESETS + (TRAFFIC_OFF_REQUEST, HELD_RESET, TRAFFIC_POWER_ON):
             self.plan.append(action << 24 | at_beat << 12 | number)
         else:
             self.plan.append(action << 24 | number)
@@ -170,7 +180,7 @@ class Case:
         lanes = 1 if self.lane_mode else 4
         busy = max([len(beats), issued / lanes, len(records)] + list(per_flow.values()))
         self.cycles += int(sum(b[0] for b in beats) + 3 * commands + busy + 200)
-        if action in RESETS:
+        if action in RESETS + (HELD_RESET,):
             line = f"// match density: not compared, a reset phase of {data_bytes} payload bytes"
         elif density and data_bytes:
             line = (f"// match density: {matches} matches in {data_bytes} payload bytes, "
@@ -220,6 +230,18 @@ class Case:
         self.control(LATENCY, retries)
         self.cycles += 80 * len(packets)
         return self.traffic(packets)
+
+    def power_on_at(self, beats, index):
+        # the testbench drops pwr_off_req after this beat and holds the next configuration
+        # packet until pwr_off_ack has fallen, so the packets between pass uninspected either way
+        following = [beat for beat in beats[index + 1:] if beat[2] >> 23 & 1]
+        if not beats[index][1] or self.model.lanes_on or self.model.inspect:
+            raise ValueError(f"{self.name}: a power-on must follow a last beat, with the lanes off and inspect clear")
+        if not any(user >> 22 & 1 for _, _, user, _, _ in following):
+            raise ValueError(f"{self.name}: no configuration packet follows the power-on")
+        self.model.power_on()
+        self.model.isolate(False)
+        self.cycles += 350
 
     def check_after_power_up(self, index):
         # the model holds the lanes off until the end of a reset phase, which is exact
@@ -1352,6 +1374,163 @@ def case_iso_violation():
     return case, rules, tables
 
 
+UNBIND_GROUP = 3
+UNBIND_PATTERN = b"ABCDEFGH"
+UNBIND_ID = 0x0ABC
+UNBIND_FLOW = 0x3A5C
+
+
+def unbind_rules():
+    return compiled({UNBIND_GROUP: [(UNBIND_PATTERN, UNBIND_ID)]}, 161)
+
+
+def inspect_off(flag):
+    return config([command(ops.OP_INSPECT, 0, 0, 0, flag)])
+
+
+def case_inspect_unbind():
+    # the pattern split by an uninspected packet of its flow: the state and kept bytes from
+    # before it must not carry over, so no MATCH, and the flow binds anew with the restart
+    # flag; then the same splits with nothing between, which match
+    rules, tables = unbind_rules()
+    rng = random.Random(162)
+    case = Case("inspect_unbind", False, "a pattern split by an uninspected packet of its flow, "
+                                         "then split with nothing between")
+    case.traffic(case.load(tables), density=False)
+    flow, group = UNBIND_FLOW, UNBIND_GROUP
+    packets = []
+    for size in range(1, 8):
+        for lead in (0, rng.randint(1, 3)):
+            packets += [payload(flow, group, b"qqqq"), payload(flow, group, b"q" * lead + UNBIND_PATTERN[:size]),
+                        inspect_off(0), payload(flow, group, b"z" * rng.randint(1, 8)), inspect_off(1),
+                        payload(flow, group, UNBIND_PATTERN[size:])]
+    gaps = sum(packet[0] == "payload" for packet in packets)
+    for size in (1, 3, 4, 7):
+        packets += [payload(flow, group, b"qqqq"), payload(flow, group, UNBIND_PATTERN[:size]),
+                    payload(flow, group, UNBIND_PATTERN[size:])]
+    records = [record for record, _ in case.traffic(packets)]
+
+    ends = [number for number, record in enumerate(records) if record >> 60 == 2]
+    matches = [number for number, record in enumerate(records) if record >> 60 == 1]
+    rebound = [records[ends[number]] >> 26 & 1 for number in range(3, gaps, 4)]
+    if matches[0] < ends[gaps - 1] or not all(rebound):
+        raise ValueError("inspect_unbind: a split over an uninspected packet matched or did not restart")
+    if len(matches) != 4:
+        raise ValueError("inspect_unbind: a split with nothing between did not match")
+    return case, rules, tables
+
+
+ORDER_GROUP = 1
+
+
+def order_round(rng, rules, flows, flow, short):
+    # dense packets of the other flows keep the report buffers full; inspect is cleared, the
+    # flow sends uninspected packets, some behind those of other flows, inspect is set, and
+    # at once the flow sends an inspected packet that opens with a pattern
+    others = [entry for entry in flows if entry[0] != flow]
+    packets = dense_packets(rng, others, rules, ORDER_GROUP, len(others))
+    packets.append(inspect_off(0))
+    packets += [payload(other, ORDER_GROUP, filler(rng, rng.randint(1, 16)))
+                for other, _ in rng.sample(others, rng.choice((0, 0, 1, 3)))]
+    packets += [payload(flow, ORDER_GROUP, filler(rng, rng.randint(1, 16))) for _ in range(rng.randint(1, 2))]
+    packets.append(inspect_off(1))
+    packets.append(payload(flow, ORDER_GROUP, b"".join(rng.choice(short) for _ in range(rng.randint(2, 24)))))
+    return packets
+
+
+# uninspected PKT_END records that fill the report path from an idle cluster while egress
+# stalls: the egress stage and port, both report buffers and the merge's record register hold
+# 520 of them on the RTL in the simulator, so the flow's last ones wait in the merge's top
+# buffer at counts of 521 and 522; the rounds span 518 to 525
+FILL_COUNTS = range(518, 526)
+FILL_STALL = 1500
+
+
+def order_round(rng, rules, flows, flow, short):
+    # dense packets of the other flows; inspect is cleared, the flow sends uninspected
+    # packets, some behind those of other flows, inspect is set, and at once the flow sends
+    # an inspected packet that opens with a pattern
+    others = [entry for entry in flows if entry[0] != flow]
+    packets = dense_packets(rng, others, rules, ORDER_GROUP, len(others))
+    packets.append(inspect_off(0))
+    packets += [payload(other, ORDER_GROUP, filler(rng, rng.randint(1, 16)))
+                for other, _ in rng.sample(others, rng.choice((0, 0, 1, 3)))]
+    packets += [payload(flow, ORDER_GROUP, filler(rng, rng.randint(1, 16))) for _ in range(rng.randint(1, 2))]
+    packets.append(inspect_off(1))
+    packets.append(payload(flow, ORDER_GROUP, b"".join(rng.choice(short) for _ in range(rng.randint(2, 24)))))
+    return packets
+
+
+def fill_packets(rng, flows, flow, count):
+    # count uninspected packets, the flow's last
+    others = [other for other, _ in flows if other != flow]
+    packets = [payload(other, ORDER_GROUP, filler(rng, rng.randint(1, 16))) for other in rng.choices(others, k=count - 1)]
+    return packets + [payload(flow, ORDER_GROUP, filler(rng, rng.randint(1, 16)))]
+
+
+def case_inspect_order():
+    rules, tables = workload_rules(False)
+    rng = random.Random(171)
+    flows = spread_flows(16, ORDER_GROUP)
+    short = [text for text, _ in rules[ORDER_GROUP] if len(text) == 4]
+    case = Case("inspect_order", False, "uninspected packet ends of a flow against its first inspected records, "
+                                        "after inspect is set and after a power-on, with the report path full")
+    case.traffic(case.load(tables), density=False)
+
+    # 16 bound flows with dense matches under egress that takes half the cycles, which fills
+    # the report buffers, and 100 cycles of stall after every configuration packet
+    case.control(BACK_PRESSURE, 128 << 12 | 64)
+    case.control(CONFIG_STALL, 100)
+    packets = dense_packets(rng, flows, rules, ORDER_GROUP, 16)
+    for entry in flows[:8]:
+        packets += order_round(rng, rules, flows, entry[0], short)
+    case.traffic(packets)
+
+    # from an idle cluster (the gap outlasts the last round's stall) egress stalls at the
+    # INSPECT 0, uninspected packets fill the report
+    # path with the flow's last, and its inspected packet follows the INSPECT 1 at once, so
+    # in the rounds where the flow's PKT_END waits in the merge the inspected packet's
+    # PKT_END is ready beside it when the stall ends
+    case.control(CONFIG_STALL, FILL_STALL)
+    packets = []
+    for number, count in enumerate(FILL_COUNTS):
+        flow = flows[number][0]
+        packets.append(with_idle(inspect_off(0), FILL_STALL + 300))
+        packets += fill_packets(rng, flows, flow, count)
+        packets += [inspect_off(1), payload(flow, ORDER_GROUP, b"".join(rng.choice(short) for _ in range(5)))]
+    case.traffic(packets)
+
+    # the same with the lanes off: egress stalls from a NOP through the power-on to the
+    # INSPECT 1 after it, and the flow's inspected packet on the empty tables has only its
+    # PKT_END, which must leave after the uninspected ones
+    for number, count in enumerate(FILL_COUNTS[2:6]):
+        flow = flows[8 + number][0]
+        case.control(POWER_OFF)
+        case.control(CONFIG_STALL, FILL_STALL)
+        off = [config([command(ops.OP_NOP)], idle=100)] + fill_packets(rng, flows, flow, count)
+        at_beat = sum(len(list(beats_of(packet))) for packet in off) - 1
+        on = [inspect_off(1), payload(flow, ORDER_GROUP, filler(rng, 20))]
+        case.traffic(off + on, TRAFFIC_POWER_ON, at_beat=at_beat)
+    return case, rules, tables
+
+
+def case_reset_egress():
+    # a GROUP_READ's record held on egress when rst_n falls between two edges, with
+    # m_axis_tready high at the next edge; rst_n is released before that edge, or held
+    rules, tables = unbind_rules()
+    case = Case("reset_egress", False, "rst_n under a READ held on egress, shorter than a cycle and held, "
+                                       "then reads of what the reset cleared")
+    case.traffic(case.load(tables) + [payload(UNBIND_FLOW, UNBIND_GROUP, b"qq" + UNBIND_PATTERN)], density=False)
+    for number, pulse in enumerate((0, 2, 9, 20)):
+        held = config([command(ops.OP_GROUP_WRITE, 0, 0, UNBIND_GROUP, 0x100 + number),
+                       command(ops.OP_GROUP_READ, 0, 0x7E00 + number, UNBIND_GROUP, 0)])
+        case.traffic([held], HELD_RESET, at_beat=pulse)
+        case.traffic([config([command(ops.OP_GROUP_READ, 0, 0x7E10 + number, UNBIND_GROUP, 0),
+                              command(ops.OP_STATUS_READ, 0, 0x7E20 + number, 0, 0)]),
+                      payload(UNBIND_FLOW, UNBIND_GROUP, UNBIND_PATTERN)])
+    return case, rules, tables
+
+
 BUILDERS = {
     "workload": case_workload,
     "align": case_align,
@@ -1367,6 +1546,9 @@ BUILDERS = {
     "midtuple": case_midtuple,
     "large": case_large,
     "iso_violation": case_iso_violation,
+    "inspect_unbind": case_inspect_unbind,
+    "inspect_order": case_inspect_order,
+    "reset_egress": case_reset_egress,
     "lane_retry": case_lane_retry,
     "lane_config": case_lane_config,
     "lane_reset": case_lane_reset,

@@ -39,7 +39,6 @@ module pme_config
   input  logic                             end_valid,
   input  logic [63:0]                      end_record,
   output logic                             end_ready,
-  output logic                             end_delivered,
 
   output logic                             top_valid,
   output logic [127:0]                     top_data,
@@ -353,7 +352,6 @@ module pme_config
   assign pick_read = read_valid_q && (prefer_read_q || !end_valid);
   assign read_taken = top_load && pick_read;
   assign end_ready = top_load && end_valid && !pick_read;
-  assign end_delivered = top_valid_q && top_ready && !top_pair_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin

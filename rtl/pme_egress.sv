@@ -84,7 +84,9 @@ module pme_egress (
   end
 
   assign in_ready = ready_q;
-  assign m_axis_tvalid = out_valid_q;
+  // the reset takes tvalid down at once, as it does tready at ingress: the port register's
+  // reset is synchronous, and a beat must not be handed over while the cluster is in reset
+  assign m_axis_tvalid = out_valid_q && !rst;
   assign m_axis_tdata = out_data_q;
   assign m_axis_tkeep = out_keep_q;
   assign m_axis_tlast = out_last_q;

@@ -7,6 +7,7 @@ module pme_flow_table
   input  logic                                        clk,
   input  logic                                        rst,
   input  logic                                        lanes_down,
+  input  logic                                        inspect,
 
   input  logic                                        lookup_valid,
   input  logic [FLOW_W-1:0]                           lookup_flow,
@@ -194,8 +195,15 @@ module pme_flow_table
   end
 
   // binding and flow of each context; a lane's load counts its bound contexts
+  // While the inspect enable is clear, packets pass uninspected and are not scanned, so no
+  // flow keeps its binding across them: once no packet is in flight, every binding is
+  // cleared, and a flow's next inspected packet binds anew and starts from its root
+  logic unbind;
+
+  assign unbind = !inspect && inflight_zero;
+
   always_ff @(posedge clk) begin
-    if (rst || lanes_down) begin
+    if (rst || lanes_down || unbind) begin
       bound_q <= '0;
     end else if (done) begin
       bound_q <= bound_q | done_onehot;
@@ -204,7 +212,7 @@ module pme_flow_table
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < NUM_LANES; lane++) begin
-      if (rst || lanes_down) begin
+      if (rst || lanes_down || unbind) begin
         load_q[lane] <= '0;
       end else if (done && (state_q == STATE_DECIDE) && !hit && (lane_q == LANE_W'(lane))) begin
         load_q[lane] <= load_q[lane] + 1'b1;

@@ -13,6 +13,7 @@ module pme_report_merge
   input  logic [127:0]     top_data,
   input  logic             top_pair,
   output logic             top_ready,
+  output logic             top_end_picked,
   output logic             out_valid,
   output logic [127:0]     out_data,
   output logic             out_two,
@@ -203,6 +204,9 @@ module pme_report_merge
 
   assign lane_pop = pick ? (first_grant[NUM_LANES-1:0] | second_grant[NUM_LANES-1:0]) : '0;
   assign top_pop = pick && (first_grant[TOP] || second_grant[TOP]);
+  // a top entry is a READ pair or one uninspected PKT_END: once picked, the PKT_END is
+  // ahead of every lane record that a later pick takes
+  assign top_end_picked = top_pop && !top_head_pair;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -1,4 +1,4 @@
-# version 2 of the top, made in metal alone on the base top's layout: the top's limits
+# version 2 of the top, laid out by the top's flow from its patched sources: the top's limits
 include = "signoff/pme_cluster.limits.toml"
 name = "pme_cluster_v2"
 design = "designs/pme_cluster_v2.json"
@@ -8,16 +8,8 @@ lane_views = "build/pme_lane"
 
 [files]
 synth = "build/pme_cluster_v2/synth.v"
-def = "build/pme_cluster_v2/final.def"
+def = "build/pme_cluster_v2/eco.def"
 gds = "build/pme_cluster_v2/final.gds"
-
-# the base top's layout, as sign-off judged it; the changed nets are routed on M2 to M5
-# and reach M1 only by the vias onto their pins
-[frozen]
-start = "build/pme_cluster/eco.def"
-keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
-reason = "version 2 uses spare cells placed in the base and rewires them in metal alone"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -132,28 +124,6 @@ reason = "the acknowledge enters tck through a two-flop synchronizer that the TA
 scheme = "qualified"
 from = ["u_tap.hold_q*"]
 reason = "the status word is held in clk_core from the acknowledge until the TAP, after the synchronized acknowledge, has captured it"
-
-# a change in metal alone: no cell added, removed, resized or moved
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# only the nets whose pins the change moves: flow/v2/settings.tcl and the version bits
-[[goal]]
-figure = "nets_rerouted"
-max = 18
 
 [power]
 # feed points on the M9 straps under each bump pad, from the bump table of the pdn stage (make top-bumps-check)

@@ -9,6 +9,10 @@ module pme_cluster_tb;
   localparam int IDLE_CYCLES = 200;
   localparam int RESET_CYCLES = 20;
   localparam int CORE_RESET_PULSE = 5;
+  // edges that a READ is held on m_axis before rst_n falls under it
+  localparam int HELD_EDGES = 4;
+  // time for combinational outputs to follow rst_n
+  localparam realtime RESET_SETTLE_NS = 0.010;
   localparam int POWER_UP_LIMIT = 2000;
   localparam int ISOLATION_DELAY = 2;
   localparam int SETTLE_CYCLES = 20;
@@ -120,6 +124,9 @@ module pme_cluster_tb;
   realtime first_beat_ns;
   int egress_idle;
   int reset_edges;
+  int release_edges;
+  int stall_edges;
+  realtime reset_fall_ns;
   int request_cycles;
   bit settled;
   bit tdo_settled;
@@ -165,6 +172,18 @@ module pme_cluster_tb;
   longint probe_cycle;
   longint reset_take_cycle;
   int latency_retries;
+
+  // power-on inside a phase: the next configuration packet waits for the lanes
+  bit power_pending;
+
+  // egress stalls after each configuration packet, and from a power-on inside a phase
+  // to the stall of the configuration packet after it
+  int config_stall;
+  longint stall_until;
+  bit drive_config;
+
+  // a case run after the first one's plan, from rst_n
+  string next_name;
 
   // paired phase: each even packet's PKT_END, or with pair_only set that of packets
   // pair_only[7:0] - 1 and every pair_only[15:8] after it, must leave before the last beat
@@ -321,6 +340,18 @@ module pme_cluster_tb;
   always @(negedge rst_n) if (running)
     reset_fell = 1'b1;
 
+  // m_axis_tvalid must fall with rst_n, not at the next edge, since rst_n may be released
+  // before that edge
+  always @(negedge rst_n) if (running)
+    reset_fall_ns = $realtime;
+
+  always @(rst_n or m_axis_tvalid) if (running && settled) begin
+    #(RESET_SETTLE_NS);
+    if (rst_n === 1'b0 && m_axis_tvalid !== 1'b0)
+      fail($sformatf("m_axis_tvalid is %b at %0.3f ns, %0.3f ns after rst_n fell", m_axis_tvalid, $realtime,
+                     $realtime - reset_fall_ns));
+  end
+
   always @(posedge clk_core) if (running) begin
     cycle++;
     if (cycle > WATCHDOG_CYCLES)
@@ -431,6 +462,17 @@ module pme_cluster_tb;
     ack_previous = pwr_off_ack === 1'b1;
 
     // egress rules
+    // the top's reset lasts up to the second edge after rst_n rises
+    if (!rst_n || reset_fell)
+      release_edges = 0;
+    else if (release_edges <= 2)
+      release_edges++;
+    if (settled && release_edges <= 2 && m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1)
+      fail($sformatf("egress handed over beat %032h at cycle %0d while the cluster was in reset", m_axis_tdata, cycle));
+    if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b0)
+      stall_edges++;
+    else
+      stall_edges = 0;
     if (out_stalled && rst_n && !reset_fell && (m_axis_tvalid !== 1'b1 || {m_axis_tlast, m_axis_tkeep, m_axis_tdata} !== out_held))
       fail($sformatf("egress beat changed while valid and not ready: held %h now valid %b %h", out_held, m_axis_tvalid,
                      {m_axis_tlast, m_axis_tkeep, m_axis_tdata}));
@@ -479,6 +521,10 @@ module pme_cluster_tb;
 
   always @(negedge clk_core) if (running) begin
     case (egress_mode)
+      5: begin
+        m_axis_tready = pattern_count >= pattern_low && cycle >= stall_until;
+        pattern_count = (pattern_count + 1) % pattern_period;
+      end
       1: begin
         m_axis_tready = pattern_count >= pattern_low;
         pattern_count = (pattern_count + 1) % pattern_period;
@@ -847,6 +893,10 @@ module pme_cluster_tb;
         if (cycle - last_progress > STALL_CYCLES)
           fail("a latency packet brought no record");
       end
+      if (beats[index][144 + TUSER_FIRST_BIT])
+        drive_config = beats[index][144 + TUSER_CONFIG_BIT];
+      if (power_pending && beats[index][144 + TUSER_FIRST_BIT] && drive_config)
+        lanes_up();
       wait_cycles(int'(beats[index][191:176]));
       count_before = in_count;
       present(beats[index]);
@@ -856,6 +906,17 @@ module pme_cluster_tb;
       if (index == at_beat && action == 4) begin
         pwr_off_req = 1'b1;
         $display("pwr_off_req rises at cycle %0d", cycle);
+      end
+      if (config_stall > 0 && drive_config && beats[index][168])
+        stall_until = cycle + config_stall;
+      if (index == at_beat && action == 15) begin
+        if (config_stall > 0)
+          stall_until = WATCHDOG_CYCLES;
+        pwr_off_req = 1'b0;
+        power_on_cycle = cycle;
+        power_on_watch = 1'b1;
+        power_pending = 1'b1;
+        $display("pwr_off_req falls at cycle %0d", cycle);
       end
       if (index == at_beat && (action == 5 || action == 13)) begin
         if (action == 5)
@@ -872,6 +933,8 @@ module pme_cluster_tb;
       index++;
     end
     s_axis_tvalid = 1'b0;
+    if (power_pending)
+      fail("a phase that powers the lanes on sends no configuration packet after the power-on");
     if (hold_after >= 0)
       hold_release = cycle + hold_after;
   endtask
@@ -892,9 +955,9 @@ module pme_cluster_tb;
     string names [6];
     names = '{"peak_bytes_per_cycle", "retry_bytes_per_cycle", "large_bytes_per_cycle", "jumbo_bytes_per_cycle",
               "dense_records_per_cycle", "midtuple_bytes_per_cycle"};
-    reset = action == 5 || action == 13;
-    number = action == 4 || reset ? argument & 12'hfff : argument;
-    at_beat = action == 4 || reset ? argument >> 12 : -1;
+    reset = action == 5 || action == 13 || action == 14;
+    number = action == 4 || action == 15 || reset ? argument & 12'hfff : argument;
+    at_beat = action == 4 || action == 15 || reset ? argument >> 12 : -1;
     load_beats(number);
     check.load(reset ? "" : case_file($sformatf("p%0d.exp.hex", number)), !reset, phase_label);
     quiet = quiet_payload();
@@ -915,7 +978,15 @@ module pme_cluster_tb;
       tap_park();
       tap_run(TAP_RESET);
     end
-    drive_beats(action, at_beat);
+    if (action == 14) begin
+      egress_mode = 2;
+      hold_after = -1;
+      hold_release = -1;
+      drive_beats(action, -1);
+      held_read_reset(at_beat);
+    end else begin
+      drive_beats(action, at_beat);
+    end
     tap_wait();
 
     // every record, then quiet egress
@@ -947,6 +1018,10 @@ module pme_cluster_tb;
       tap_wait();
     end
     egress_mode = 0;
+    pattern_low = 0;
+    pattern_period = 1;
+    config_stall = 0;
+    stall_until = 0;
     hold_after = -1;
     hold_release = -1;
     if (paired)
@@ -987,6 +1062,73 @@ module pme_cluster_tb;
         $display("FIGURE measure_end_ns %0.1f", end_ns);
       end
     end
+  endtask
+
+  // rst_n falls between two edges while a READ is held on m_axis, and m_axis_tready is high
+  // at the next edge; pulse 0 releases rst_n before that edge, otherwise after pulse cycles
+  task automatic held_read_reset(input int pulse);
+    while (stall_edges < HELD_EDGES) begin
+      @(negedge clk_core);
+      if (cycle - last_progress > STALL_CYCLES)
+        fail("no READ held on m_axis before the reset");
+    end
+    #(low_ns / 4.0);
+    rst_n = 1'b0;
+    m_axis_tready = 1'b1;
+    hold_release = cycle;
+    $display("rst_n falls at cycle %0d under a beat held for %0d edges, m_axis_tready high", cycle, stall_edges);
+    if (pulse == 0)
+      #(low_ns / 4.0);
+    else
+      wait_cycles(pulse);
+    rst_n = 1'b1;
+    reset_release_cycle = cycle;
+    ready_watch = 1'b1;
+    ack_watch = 1'b1;
+    tap_run(TAP_AFTER_RESET);
+  endtask
+
+  // the power-on of a phase ends before its next configuration packet
+  task automatic lanes_up();
+    wait_ack(1'b0, POWER_UP_LIMIT, "fall");
+    wait_cycles(ISOLATION_DELAY);
+    pwr_iso_en = 1'b0;
+    power_pending = 1'b0;
+    $display("%s: lanes on at cycle %0d", phase_label, cycle);
+  endtask
+
+  // a case after another one's plan starts from rst_n, as it does alone
+  task automatic next_case();
+    phase_label = $sformatf("%s reset", next_name);
+    check.load("", 1'b1, phase_label);
+    if (pwr_off_req || pwr_iso_en)
+      fail($sformatf("%s must end with the lanes on to be followed by %s", case_name, next_name));
+    case_name = next_name;
+    next_name = "";
+    if (!readable(case_file("plan.hex")))
+      fail($sformatf("%s: cannot be read", case_file("plan.hex")));
+    for (int index = 0; index < MAX_PHASES; index++)
+      plan[index] = PLAN_END;
+    $readmemh(case_file("plan.hex"), plan);
+    for (int index = 0; index < MAX_PHASES && plan[index] !== PLAN_END; index++)
+      if (plan[index][31:24] == 8'h0a)
+        violation_expected = 1'b1;
+    flows_seen = 0;
+    for (int flow = 0; flow < 65536; flow++)
+      flow_seen[flow] = 1'b0;
+    rst_n = 1'b0;
+    $display("rst_n at cycle %0d ahead of case %s", cycle, case_name);
+    wait_cycles(RESET_CYCLES);
+    rst_n = 1'b1;
+    reset_release_cycle = cycle;
+    ready_watch = 1'b1;
+    ack_watch = 1'b1;
+    tap_run(TAP_AFTER_RESET);
+    wait_ack(1'b0, POWER_UP_LIMIT, "fall after reset");
+    tap_wait();
+    wait_cycles(STATUS_SETTLE);
+    tap_run(TAP_STEADY);
+    tap_wait();
   endtask
 
   // power phases
@@ -1040,6 +1182,14 @@ module pme_cluster_tb;
     first_beat_ns = 0.0;
     egress_idle = 0;
     reset_edges = 0;
+    release_edges = 0;
+    stall_edges = 0;
+    reset_fall_ns = 0.0;
+    power_pending = 1'b0;
+    config_stall = 0;
+    stall_until = 0;
+    drive_config = 1'b0;
+    next_name = "";
     request_cycles = 0;
     settled = 1'b0;
     tdo_settled = 1'b0;
@@ -1114,6 +1264,9 @@ module pme_cluster_tb;
     test_mode = 1'b0;
     scan_in = '0;
 
+    // +then=NAME runs case NAME after the plan of +case, as it would run alone
+    if (!$value$plusargs("then=%s", next_name))
+      next_name = "";
     if (!$value$plusargs("case=%s", case_name))
       fail("no +case=NAME");
     if (!$value$plusargs("cases=%s", cases_dir))
@@ -1156,12 +1309,17 @@ module pme_cluster_tb;
       argument = plan[phase][23:0];
       if ($isunknown(plan[phase]) || plan[phase] === PLAN_END)
         fail($sformatf("plan ends without action 00 at line %0d", phase + 1));
-      if (action == 8'h00)
+      if (action == 8'h00 && next_name == "")
         break;
+      if (action == 8'h00) begin
+        next_case();
+        phase = -1;
+        continue;
+      end
       phase_label = $sformatf("%s phase %0d action %02h argument %06h", case_name, phase, action, argument);
       check.load("", 1'b1, phase_label);
       case (action)
-        8'h01, 8'h04, 8'h05, 8'h06, 8'h0d: begin
+        8'h01, 8'h04, 8'h05, 8'h06, 8'h0d, 8'h0e, 8'h0f: begin
           traffic(int'(action), int'(argument), measure);
           measure = -1;
         end
@@ -1193,6 +1351,15 @@ module pme_cluster_tb;
         8'h0c: begin
           latency_phase = 1'b1;
           latency_retries = int'(argument);
+        end
+        8'h10: begin
+          if (egress_mode != 1) begin
+            pattern_low = 0;
+            pattern_period = 1;
+          end
+          egress_mode = 5;
+          config_stall = int'(argument);
+          stall_until = 0;
         end
         default: fail($sformatf("unknown action %02h", action));
       endcase

@@ -1,12 +1,11 @@
-# static drop of each supply net at the typical corner, fed at the bump table's points
+# static drop of each supply net at the slow corner, fed at the bump table's points
 source flow/common/platform.tcl
 source flow/common/load.tcl
 source flow/top/settings.tcl
 source flow/top/common.tcl
 
 set stage [expr {[info exists ::env(IR_STAGE)] ? $::env(IR_STAGE) : "eco"}]
-load_views TT
-read_liberty [string map {_slow.lib _typical.lib} $::env(TOP_LANE_LIB)]
+load_views SS
 read_db $build_dir/$stage.odb
 load_constraints $sdc_file func
 set_propagated_clock [all_clocks]
@@ -24,7 +23,7 @@ foreach {layer ohms} $layer_ohms {
 
 # peak load: each lane at its own sign-off power, each SRAM at the specification's power,
 # the top's cells at the default activity
-set lane_watts 0.0368
+set lane_watts 0.0348
 foreach lane [instances_of pme_lane] {
   set_pdnsim_inst_power -inst [$lane getName] -power $lane_watts
 }
@@ -35,14 +34,14 @@ foreach {master watts} {fakeram_256x128 0.0030 fakeram_256x64 0.0018} {
 }
 report_power > $build_dir/ir_power.txt
 
-# sources at the typical supply, one square a feed point of the bump table
-set typical_volts 0.7
+# sources at the slow corner's supply, one square a feed point of the bump table
+set supply_volts 0.63
 set table [open $build_dir/bumps.csv]
 gets $table
 set rows [split [string trim [read $table]] "\n"]
 close $table
 foreach net [list $power_net $lane_power_net $ground_net] {
-  set volts [expr {$net eq $ground_net ? 0.0 : $typical_volts}]
+  set volts [expr {$net eq $ground_net ? 0.0 : $supply_volts}]
   set vsrc [open $build_dir/ir_$net.vsrc w]
   foreach row $rows {
     lassign [split $row ,] name bump_x bump_y feed_x feed_y size

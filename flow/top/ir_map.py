@@ -52,7 +52,7 @@ def main():
 
     # worst drop in each pixel, in percent of the supply
     drop = numpy.full((height, width), numpy.nan)
-    reference = 0.7 if ground else supply
+    reference = 0.63 if ground else supply
     block_drop = {}
     with open(voltages) as stream:
         for row in csv.DictReader(stream):

@@ -124,7 +124,7 @@ top-ir: $(TOP_DIR)/eco.odb
 		$(TOP_DIR)/bumps.csv $(TOP_DIR)/bump_sites.csv
 	die=$$(awk '/^DIEAREA/{print $$7 / 1000, $$8 / 1000}' $(TOP_DIR)/eco.def); \
 	for net in VDD VDD_LANE VSS; do \
-		volts=$$([ $$net = VSS ] && echo 0.0 || echo 0.7); \
+		volts=$$([ $$net = VSS ] && echo 0.0 || echo 0.63); \
 		python3 flow/top/ir_map.py $(TOP_DIR)/ir_$$net.csv $(TOP_DIR)/bumps.csv $$net $$volts $$die \
 			$(TOP_DIR)/ir_$$net.png 1.6 $(TOP_DIR)/ir_blocks.csv || exit 1; \
 	done
