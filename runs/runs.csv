@@ -46,3 +46,7 @@ v2_signoff_1,pme_cluster_v2,sign-off on this machine's build,78.0,0.0,0.0,9.6,,0
 lane_make_signoff_5,pme_lane,signed off,70.9,0.0,0.0,11.1,0,0,4333.8,53.65,make_signoff_4.rst
 top_make_signoff_5,pme_cluster,signed off,84.5,0.0,0.0,9.6,0,0,11496.8,85.43,make_signoff_4.rst
 v2_make_signoff_1,pme_cluster_v2,signed off,78.0,0.0,0.0,9.6,,0,11496.8,85.43,make_signoff_4.rst
+top_route_14,pme_cluster,routed with the port mends,136.2,0.0,0.0,15.6,0,18,11694.4,85.60,layout_14.rst
+v2_route_1,pme_cluster_v2,laid out by the top's flow,98.3,0.0,0.0,17.0,0,18,11531.3,85.46,layout_14.rst
+lane_make_signoff_6,pme_lane,signed off at SS power,70.9,0.0,0.0,11.1,0,0,4333.8,53.65,layout_14.rst
+top_route_14_partial,pme_cluster,sign-off slack electrical power ir,142.7,0.0,0.0,15.8,,,11694.4,85.60,layout_14.rst

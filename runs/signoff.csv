@@ -71,7 +71,7 @@ pme_lane,excepted_endpoints,0
 pme_lane,exceptions,1
 pme_lane,hold_slack_ns,0.011123
 pme_lane,period_ns,1.111
-pme_lane,power_mw,37.0948
+pme_lane,power_mw,34.7605
 pme_lane,setup_slack_ns,0.070894
 pme_lane,synth_cells,23648
 pme_lane,timed_endpoints,25106
