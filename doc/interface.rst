@@ -366,7 +366,9 @@ Unused address and data bits are ignored.
    * - bits
      - field
    * - 3:0
-     - lane ready, one bit a lane
+     - lane enable, one bit a lane: set once the lane shows its ready through
+       the clamps while the sequencer is on or draining, 0 in its off, reset
+       and clear states
    * - 4
      - lanes on: 1 in the sequencer's on and drain states, 0 in its off, reset
        and clear states, so always the complement of bit 6

@@ -180,7 +180,8 @@ Top units
    * - ``pme_ingress``
      - port register for ``s_axis_*``, first-beat tracking, an eight-beat
        queue with its packets' headers, separation of configuration and
-       payload packets, hold at packet boundaries for a drain
+       payload packets, hold at packet boundaries for a drain and after the
+       inspect enable is cleared
    * - ``pme_flow_table``
      - flow ID to (lane, context), allocation to the least loaded lane, release
        of the least recently used idle context when no context is free

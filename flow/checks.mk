@@ -4,7 +4,7 @@ include tools/checks.mk
 	scan-shift own-checks loss-table spare-check spare-check-faults spare-check-used-faults scan-loss scan-loss-faults \
 	version-metal version-metal-faults \
 	version-select-proof version-select-proof-faults top-equivalence top-equivalence-faults \
-	top-equivalence-faults-deep
+	top-equivalence-faults-deep rate-random rate-random-faults
 
 THREADS ?= 4
 CHECK_TIMEOUT ?= 1800
@@ -169,6 +169,79 @@ loss-table: $(CHECK_DIR)/kit_flavours.v
 		grep -q "^BENCH PASS$$" $(CHECK_DIR)/loss/$$case.log || { echo "FAIL loss-table: $$case did not pass"; exit 1; }; \
 		python3 scripts/loss_table.py $(CHECK_DIR)/loss/$$case.log --figure $${entry#*:} || exit 1; \
 	done
+
+# line rate with flows in random order, on the RTL with sign-off's file list: the model
+# writes the cases into the build, four simulations run at a time on one thread each,
+# and the table fails while a paced case with a retry on every step falls below the
+# line rate, which is a listed miss
+RATE_DIR := $(CHECK_DIR)/rate_cases
+RATE_LOGS := $(CHECK_DIR)/rate_logs
+RATE_JOBS ?= 4
+RATE_THREADS ?= 1
+RATE_MODEL := model/gen_cases.py model/cluster.py model/compiler.py model/lane.py rtl/pme_pkg.sv
+RATE_BENCH := tb/pme_record_check.sv tb/pme_cluster_tb.sv
+rate_cases = python3 model/gen_cases.py --rate --list
+
+.NOTINTERMEDIATE: $(RATE_DIR)/%/plan.hex
+
+$(RATE_DIR)/%/plan.hex: $(RATE_MODEL)
+	@mkdir -p $(RATE_DIR)
+	python3 model/gen_cases.py --out $(RATE_DIR) $*
+
+$(RATE_LOGS)/%.pass: $(RATE_DIR)/%/plan.hex $(CHECK_DIR)/kit_flavours.v $(RATE_BENCH) designs/pme_cluster.json \
+	$(wildcard rtl/*.sv) $(MACRO_MODELS)
+	@mkdir -p $(@D)
+	@rm -f $@
+	$(call rtl_simulate,pme_cluster_tb,RATE_TRAFFIC,+case=$* +cases=$(RATE_DIR) $(filter-out rtl/pme_pkg.sv,$(SIM_MODELS)) \
+		$(LOSS_RTL) $(RATE_BENCH),$(@D)/$*.log) || { tail -20 $(@D)/$*.log; echo "FAIL rate-random: $* did not finish"; exit 1; }
+	@grep -q "^BENCH PASS$$" $(@D)/$*.log || { echo "FAIL rate-random: $* did not pass"; exit 1; }
+	@grep "^FIGURE" $(@D)/$*.log | sed "s/^/$*: /"
+	@touch $@
+
+rate-random:
+	@cases=$$($(rate_cases)) && test -n "$$cases" || { echo "FAIL rate-random: the model named no case"; exit 1; }; \
+	$(MAKE) --no-print-directory -k -j$(RATE_JOBS) THREADS=$(RATE_THREADS) $$(printf '$(RATE_LOGS)/%s.pass ' $$cases) \
+		|| { echo "FAIL rate-random: a case did not run to BENCH PASS"; exit 1; }; \
+	python3 scripts/rate_table.py --logs $(RATE_LOGS) --csv $(CHECK_DIR)/rate_table.csv $$cases
+
+# the table must pass an intact log and a paced case exactly at the line rate, and fail
+# a log without a figure, a figure that it cannot read, a case without a log, and a
+# paced case one byte short of the line rate
+RATE_FAULT_CASE ?= rate_full_1
+RATE_FAULT_PACED ?= rate_paced_retry_1
+RATE_FAULT_DIR := $(CHECK_DIR)/rate_faults
+rate_fault_log = python3 tests/cases/rate_table_faults/edit_log.py --log $(RATE_LOGS)/$(2).log --out $(RATE_FAULT_DIR)/$(1)/$(2).log $(3)
+
+# one set of logs: $(call rate_fault_table,SET,CASES,EXPECTED); EXPECTED is pass, or
+# text that the table must print when it fails
+define rate_fault_table
+	@if python3 scripts/rate_table.py --logs $(RATE_FAULT_DIR)/$(1) --csv $(RATE_FAULT_DIR)/$(1)/rate_table.csv $(2) \
+		> $(RATE_FAULT_DIR)/$(1)/table.log 2>&1; then passed=1; else passed=0; fi; \
+	if [ "$(3)" = pass ]; then \
+		test $$passed = 1 || { cat $(RATE_FAULT_DIR)/$(1)/table.log; echo "FAIL rate-random-faults: the $(1) logs failed"; exit 1; }; \
+		echo "rate-random-faults: $(1): passed"; \
+	else \
+		test $$passed = 0 || { echo "FAIL rate-random-faults: the table passed the $(1) logs"; exit 1; }; \
+		grep -Fq "$(3)" $(RATE_FAULT_DIR)/$(1)/table.log \
+			|| { cat $(RATE_FAULT_DIR)/$(1)/table.log; echo "FAIL rate-random-faults: the $(1) logs failed for another reason"; exit 1; }; \
+		echo "rate-random-faults: $(1): $$(grep -F -m1 "$(3)" $(RATE_FAULT_DIR)/$(1)/table.log)"; \
+	fi
+endef
+
+rate-random-faults: $(RATE_LOGS)/$(RATE_FAULT_CASE).pass $(RATE_LOGS)/$(RATE_FAULT_PACED).pass
+	@rm -rf $(RATE_FAULT_DIR) && mkdir -p $(addprefix $(RATE_FAULT_DIR)/,intact dropped unparsed missing at_line_rate short)
+	$(call rate_fault_log,intact,$(RATE_FAULT_CASE))
+	$(call rate_fault_log,dropped,$(RATE_FAULT_CASE),--drop peak_bytes_per_cycle)
+	$(call rate_fault_log,unparsed,$(RATE_FAULT_CASE),--value peak_bytes_per_cycle n/a)
+	$(call rate_fault_log,missing,$(RATE_FAULT_CASE))
+	$(call rate_fault_log,at_line_rate,$(RATE_FAULT_PACED),--margin 0)
+	$(call rate_fault_log,short,$(RATE_FAULT_PACED),--margin -1)
+	$(call rate_fault_table,intact,$(RATE_FAULT_CASE),pass)
+	$(call rate_fault_table,dropped,$(RATE_FAULT_CASE),FAIL $(RATE_FAULT_CASE): no FIGURE peak_bytes_per_cycle)
+	$(call rate_fault_table,unparsed,$(RATE_FAULT_CASE),FAIL $(RATE_FAULT_CASE): unparsed FIGURE line 'FIGURE peak_bytes_per_cycle n/a')
+	$(call rate_fault_table,missing,$(RATE_FAULT_CASE) $(RATE_FAULT_PACED),FAIL $(RATE_FAULT_PACED): no log $(RATE_FAULT_DIR)/missing/$(RATE_FAULT_PACED).log)
+	$(call rate_fault_table,at_line_rate,$(RATE_FAULT_PACED),pass)
+	$(call rate_fault_table,short,$(RATE_FAULT_PACED),bytes a cycle$(comma) below the line rate 6.94)
 
 # every check, each counted, so that one failure does not hide the rest
 # bump sites over the lanes and tied to each lane's supply pins

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import copy
+import functools
 import os
 import random
 import sys
@@ -37,6 +38,8 @@ SHORT_RESET = 0x0D
 HELD_RESET = 0x0E
 TRAFFIC_POWER_ON = 0x0F
 CONFIG_STALL = 0x10
+# argument: offered rate in hundredths of a byte a cycle in bits 23:12, packet file in 11:0
+PACED = 0x11
 RESETS = (CORE_RESET, SHORT_RESET)
 
 FIGURES = {"peak_bytes_per_cycle": 0, "retry_bytes_per_cycle": 1, "large_bytes_per_cycle": 2,
@@ -127,7 +130,7 @@ class Case:
             self.model.isolate(False)
             self.cycles += 350
 
-    def traffic(self, packets, action=TRAFFIC, at_beat=None, density=True):
+    def traffic(self, packets, action=TRAFFIC, at_beat=None, density=True, rate=None):
         number = len(self.files)
         if not self.started and packets:
             packets = [with_idle(packets[0], START_IDLE)] + packets[1:]
@@ -165,6 +168,12 @@ class Case:
             records = []
         if action in RESETS + (TRAFFIC_OFF_REQUEST, HELD_RESET, TRAFFIC_POWER_ON):
             self.plan.append(action << 24 | at_beat << 12 | number)
+        elif action == PACED:
+            if not 0 < rate < 1 << 12 or number >= 1 << 12:
+                raise ValueError(f"{self.name}: rate {rate} or packet file {number} does not fit a paced phase")
+            if any(packet[0] != "payload" for packet in packets):
+                raise ValueError(f"{self.name}: a paced phase carries payload only")
+            self.plan.append(action << 24 | rate << 12 | number)
         else:
             self.plan.append(action << 24 | number)
 
@@ -179,6 +188,8 @@ class Case:
         commands = sum(len(p[1]) for p in packets if p[0] == "config")
         lanes = 1 if self.lane_mode else 4
         busy = max([len(beats), issued / lanes, len(records)] + list(per_flow.values()))
+        if action == PACED:
+            busy = max(busy, 100 * data_bytes / rate)
         self.cycles += int(sum(b[0] for b in beats) + 3 * commands + busy + 200)
         if action in RESETS + (HELD_RESET,):
             line = f"// match density: not compared, a reset phase of {data_bytes} payload bytes"
@@ -257,8 +268,8 @@ class Case:
         if late:
             raise ValueError(f"{self.name}: beat {index} may arrive after the power-up that follows rst_n")
 
-    def write(self):
-        folder = os.path.join(CASES, self.name)
+    def write(self, root=CASES):
+        folder = os.path.join(root, self.name)
         os.makedirs(folder, exist_ok=True)
         for old in os.listdir(folder):
             if old.endswith(".hex"):
@@ -286,8 +297,8 @@ class Case:
                 out.write("f" * 32 + "\n")
 
 
-def write_patterns(name, groups, tables):
-    folder = os.path.join(CASES, name)
+def write_patterns(name, groups, tables, root=CASES):
+    folder = os.path.join(root, name)
     os.makedirs(folder, exist_ok=True)
     with open(os.path.join(folder, "patterns.txt"), "w") as out:
         out.write(HEADER.format(name) + "\n")
@@ -1531,6 +1542,67 @@ def case_reset_egress():
     return case, rules, tables
 
 
+# line rate with flows in random order; these cases are generated into the build, since
+# their files come to about 100 MB
+LINE_RATE = 694
+RATE_PACKETS = 2000
+
+
+def rate_case(name, seed, retries, large, paced, round_robin=False):
+    # 4 x NUM_CONTEXTS flows fill every context, dealt to lanes in the order they first
+    # appear; each packet's flow is drawn at random, or taken in turn for the reference.
+    # The draws come before the lengths, so the paced and full-rate cases of one seed
+    # and packet kind carry the same packets
+    rules, tables = workload_rules(False)
+    rng = random.Random(seed)
+    flows = even_flows(rng, 4 * CONTEXTS, [1, 2, 3])
+    if round_robin:
+        order = [flows[number % len(flows)] for number in range(RATE_PACKETS)]
+    else:
+        order = flow_order(rng, flows, RATE_PACKETS, rounds=False)
+    if large:
+        sizes = [1500] * RATE_PACKETS
+    elif retries:
+        sizes = [rng.randrange(64, 513, 16) for _ in range(RATE_PACKETS)]
+    else:
+        sizes = [rng.randint(64, 512) for _ in range(RATE_PACKETS)]
+    schedule = [(flow, group, size) for (flow, group), size in zip(order, sizes)]
+    traffic = retry_packets(rng, rules, schedule) if retries else fair_packets(rng, rules, schedule)
+    size = sum(len(packet[3]) for packet in traffic)
+    lengths = "1,500-byte packets" if large else "packets of 64 to 512 bytes"
+    steps = "a retry on every step" if retries else "no retries"
+    offer = f"offered at {LINE_RATE / 100:.2f} bytes a cycle" if paced else "at full rate, measured"
+    order_text = "in turn" if round_robin else f"drawn at random (seed {seed})"
+    case = Case(name, False, f"table load, then {RATE_PACKETS} {lengths} of {len(flows)} flows {order_text}, "
+                             f"{steps}, {size} bytes, {offer}")
+    case.traffic(case.load(tables), density=False)
+    if paced:
+        case.traffic(traffic, PACED, rate=LINE_RATE)
+    else:
+        figure = "large_bytes_per_cycle" if large else "retry_bytes_per_cycle" if retries else "peak_bytes_per_cycle"
+        case.control(MEASURE, FIGURES[figure])
+        case.traffic(traffic)
+    places = {(binding.lane, binding.index) for binding in case.model.flows.values()}
+    if len(places) != len(flows):
+        raise ValueError(f"{name}: the flows do not fill every context")
+    if retries and case.model.steps - case.model.retries != len(flows):
+        raise ValueError(f"{name}: a step after a flow's first did not retry")
+    return case, rules, tables
+
+
+# kind: seeds, a retry on every step, 1,500-byte packets, paced at the line rate
+RATE_KINDS = {
+    "paced_retry": (range(1, 9), True, False, True),
+    "paced_large": (range(1, 5), False, True, True),
+    "full": (range(1, 5), False, False, False),
+    "full_retry": (range(1, 5), True, False, False),
+    "full_large": (range(1, 4), False, True, False),
+}
+RATE_BUILDERS = {f"rate_{kind}_{seed}": functools.partial(rate_case, f"rate_{kind}_{seed}", seed, *options)
+                 for kind, (seeds, *options) in RATE_KINDS.items() for seed in seeds}
+RATE_BUILDERS["rate_full_large_round_robin"] = functools.partial(rate_case, "rate_full_large_round_robin", 1,
+                                                                 False, True, False, round_robin=True)
+
 BUILDERS = {
     "workload": case_workload,
     "align": case_align,
@@ -1559,12 +1631,23 @@ BUILDERS = {
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("cases", nargs="*", default=list(BUILDERS))
+    parser.add_argument("cases", nargs="*", help="cases to write, by default every case of tests/cases")
+    parser.add_argument("--out", default=CASES, help="folder that receives the case folders")
+    parser.add_argument("--rate", action="store_true", help="by default the line-rate cases, not those of tests/cases")
+    parser.add_argument("--list", action="store_true", help="print the names of the cases and write nothing")
     arguments = parser.parse_args()
-    for name in arguments.cases:
-        case, rules, tables = BUILDERS[name]()
-        case.write()
-        write_patterns(name, rules, tables)
+    builders = {**BUILDERS, **RATE_BUILDERS}
+    names = arguments.cases or list(RATE_BUILDERS if arguments.rate else BUILDERS)
+    unknown = [name for name in names if name not in builders]
+    if unknown:
+        parser.error(f"no case {' '.join(unknown)}")
+    if arguments.list:
+        print(" ".join(names))
+        return
+    for name in names:
+        case, rules, tables = builders[name]()
+        case.write(arguments.out)
+        write_patterns(name, rules, tables, arguments.out)
         beats = sum(len(beats) for _, beats, _, _ in case.files)
         records = sum(len(records) for _, _, records, _ in case.files)
         model = case.model

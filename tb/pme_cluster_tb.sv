@@ -2,7 +2,12 @@ module pme_cluster_tb;
 
   import pme_pkg::*;
 
+  // the line-rate cases send up to 2,000 packets of 1,500 bytes in one phase
+`ifdef RATE_TRAFFIC
+  localparam int MAX_BEATS = 262144;
+`else
   localparam int MAX_BEATS = 65536;
+`endif
   localparam int MAX_PHASES = 256;
   localparam longint WATCHDOG_CYCLES = 3000000;
   localparam longint STALL_CYCLES = 20000;
@@ -195,6 +200,18 @@ module pme_cluster_tb;
   bit pair_watch;
   bit pair_ended;
   longint pair_end_cycle;
+
+  // paced phase: a packet is offered once the bytes offered before it are at most the
+  // rate (hundredths of a byte a cycle) times the cycles since the phase began; lag is
+  // the edge that takes its first beat less the edge at which the schedule offers it
+  int pace_rate;
+  longint pace_start;
+  longint pace_bytes;
+  longint pace_offered_edge;
+  longint pace_first_edge;
+  longint pace_last_edge;
+  longint pace_lag;
+  longint pace_largest_lag;
 
   // egress and power control
   int egress_mode;
@@ -880,6 +897,27 @@ module pme_cluster_tb;
     end
   endtask
 
+  // a beat presented after a falling edge is taken at the next rising edge at the earliest
+  task automatic pace_packet(input bit command);
+    if (command)
+      fail("a paced phase carries payload only");
+    while (100 * pace_bytes > longint'(pace_rate) * (cycle - pace_start))
+      @(negedge clk_core);
+    pace_offered_edge = pace_start + (100 * pace_bytes + pace_rate - 1) / pace_rate + 1;
+  endtask
+
+  task automatic take_paced_beat(input logic [191:0] beat);
+    pace_bytes += $countones(beat[143:128]);
+    if (pace_first_edge < 0)
+      pace_first_edge = cycle;
+    pace_last_edge = cycle;
+    if (beat[144 + TUSER_FIRST_BIT]) begin
+      pace_lag = cycle - pace_offered_edge;
+      if (pace_lag > pace_largest_lag)
+        pace_largest_lag = pace_lag;
+    end
+  endtask
+
   task automatic drive_beats(input int action, input int at_beat);
     int index;
     longint count_before;
@@ -897,10 +935,14 @@ module pme_cluster_tb;
         drive_config = beats[index][144 + TUSER_CONFIG_BIT];
       if (power_pending && beats[index][144 + TUSER_FIRST_BIT] && drive_config)
         lanes_up();
+      if (action == 17 && beats[index][144 + TUSER_FIRST_BIT])
+        pace_packet(drive_config);
       wait_cycles(int'(beats[index][191:176]));
       count_before = in_count;
       present(beats[index]);
       await_accept(count_before);
+      if (action == 17)
+        take_paced_beat(beats[index]);
       if (paired)
         take_pair_beat(beats[index]);
       if (index == at_beat && action == 4) begin
@@ -956,7 +998,7 @@ module pme_cluster_tb;
     names = '{"peak_bytes_per_cycle", "retry_bytes_per_cycle", "large_bytes_per_cycle", "jumbo_bytes_per_cycle",
               "dense_records_per_cycle", "midtuple_bytes_per_cycle"};
     reset = action == 5 || action == 13 || action == 14;
-    number = action == 4 || action == 15 || reset ? argument & 12'hfff : argument;
+    number = action == 4 || action == 15 || action == 17 || reset ? argument & 12'hfff : argument;
     at_beat = action == 4 || action == 15 || reset ? argument >> 12 : -1;
     load_beats(number);
     check.load(reset ? "" : case_file($sformatf("p%0d.exp.hex", number)), !reset, phase_label);
@@ -977,6 +1019,19 @@ module pme_cluster_tb;
     if (action == 6) begin
       tap_park();
       tap_run(TAP_RESET);
+    end
+    if (action == 17) begin
+      pace_rate = argument >> 12;
+      if (pace_rate == 0)
+        fail("paced traffic without a rate");
+      if (egress_mode != 0)
+        fail("paced traffic runs with m_axis_tready always high");
+      pace_start = cycle;
+      pace_bytes = 0;
+      pace_first_edge = -1;
+      pace_last_edge = -1;
+      pace_lag = 0;
+      pace_largest_lag = 0;
     end
     if (action == 14) begin
       egress_mode = 2;
@@ -1036,6 +1091,23 @@ module pme_cluster_tb;
     end
     latency_phase = 1'b0;
     latency_retries = 0;
+
+    // paced figures, the scan over the same window as a measured phase
+    if (action == 17) begin
+      if (pace_first_edge < 0)
+        fail("paced phase took no beat");
+      $display("FIGURE paced_offered_bytes_per_cycle %0.2f", real'(pace_rate) / 100.0);
+      $display("FIGURE paced_ingress_bytes_per_cycle %0.3f", real'(pace_bytes) / real'(pace_last_edge - pace_first_edge + 1));
+      $display("FIGURE paced_ingress_bytes %0d", pace_bytes);
+      $display("FIGURE paced_ingress_cycles %0d", pace_last_edge - pace_first_edge + 1);
+      $display("FIGURE paced_largest_lag_cycles %0d", pace_largest_lag);
+      $display("FIGURE paced_end_lag_cycles %0d", pace_lag);
+      check.window(check.SUM_INSPECTED, amount, window_cycles, start_ns, end_ns);
+      if (window_cycles <= 0)
+        fail("paced phase is too short for its window");
+      $display("FIGURE paced_scanned_bytes_per_cycle %0.2f", real'(amount) / real'(window_cycles));
+      $display("FIGURE paced_scanned_bytes_per_cycle_window_cycles %0d", window_cycles);
+    end
 
     if (measure >= 0) begin
       if (first_beat_cycle < 0 || check.last_end_cycle <= first_beat_cycle)
@@ -1319,7 +1391,7 @@ module pme_cluster_tb;
       phase_label = $sformatf("%s phase %0d action %02h argument %06h", case_name, phase, action, argument);
       check.load("", 1'b1, phase_label);
       case (action)
-        8'h01, 8'h04, 8'h05, 8'h06, 8'h0d, 8'h0e, 8'h0f: begin
+        8'h01, 8'h04, 8'h05, 8'h06, 8'h0d, 8'h0e, 8'h0f, 8'h11: begin
           traffic(int'(action), int'(argument), measure);
           measure = -1;
         end
