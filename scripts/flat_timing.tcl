@@ -102,69 +102,93 @@ report_checks -path_delay min -group_path_count 10 -fields {slew capacitance fan
 report_checks -path_delay max -through [get_pins u_lane*/*] -group_path_count 5 -digits 1 > $prefix.lane_pins.rpt
 
 # worst paths inside the top and through the lanes' pins, compared with sign-off by flat-correlation
-proc lane_of {pin} {
-  if {[regexp {^(u_lane[0-3])/} [get_full_name $pin] -> lane]} {
+proc lane_of {name} {
+  if {[regexp {^(u_lane[0-3])/} $name -> lane]} {
     return $lane
   }
   return ""
 }
 
+proc path_record {path_end} {
+  set names {}
+  foreach point [get_property $path_end points] {
+    lappend names [get_full_name [get_property $point pin]]
+  }
+  return [list [get_property $path_end slack] [get_full_name [get_property $path_end endpoint]] \
+    [get_full_name [get_property $path_end startpoint]] $names]
+}
+
 # every lane output passes a clamp in the top, so each step into or out of a lane has a
 # pin of the top on one side, and the lane's pin lies on that pin's net
-proc lane_pins {path_end} {
+proc lane_pins {names} {
   set crossed {}
   set previous ""
-  foreach point [get_property $path_end points] {
-    set pin [get_property $point pin]
-    if {$previous ne "" && [lane_of $previous] ne [lane_of $pin]} {
+  foreach name $names {
+    if {$previous ne "" && [lane_of $previous] ne [lane_of $name]} {
       if {[lane_of $previous] eq ""} {
-        lassign [list $previous [lane_of $pin]] outside lane
+        lassign [list $previous [lane_of $name]] outside lane
       } else {
-        lassign [list $pin [lane_of $previous]] outside lane
+        lassign [list $name [lane_of $previous]] outside lane
       }
       set found {}
-      if {[lane_of $outside] eq ""} {
-        foreach candidate [get_pins -quiet -of_objects [get_nets -of_objects $outside]] {
+      set object [get_pins -quiet $outside]
+      if {$object eq ""} {
+        set object [get_ports -quiet $outside]
+      }
+      if {$object ne ""} {
+        foreach candidate [get_pins -quiet -of_objects [get_nets -of_objects $object]] {
           if {[regexp "^$lane/\[^/\]+\$" [get_full_name $candidate]]} {
             lappend found [get_full_name $candidate]
           }
         }
       }
       if {[llength $found] != 1} {
-        error "no single pin of $lane between [get_full_name $previous] and [get_full_name $pin]"
+        error "no single pin of $lane between $previous and $name"
       }
       lappend crossed [lindex $found 0]
     }
-    set previous $pin
+    set previous $name
   }
   return $crossed
 }
 
+# the router's timer gives the points of only about a thousand paths in a session, so the
+# paths through the lanes' pins, whose points are needed, are read first, and the top's
+# own paths are found by their ends alone
 set path_count 10
-set paths [open $prefix.paths w]
+set lines {}
 foreach {side check} {max setup min hold} {
-  set found 0
-  foreach path_end [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack] {
-    if {[lane_of [get_property $path_end endpoint]] ne "" || [lane_of [get_property $path_end startpoint]] ne ""} {
-      continue
-    }
-    if {[llength [lane_pins $path_end]] > 0} {
-      continue
-    }
-    puts $paths [join [list $check top [format %.2f [get_property $path_end slack]] [get_full_name [get_property $path_end endpoint]] \
-      [get_full_name [get_property $path_end startpoint]] -] \t]
-    if {[incr found] == $path_count} {
-      break
-    }
+  set records [lmap path_end [find_timing_paths -path_delay $side -through [get_pins u_lane*/*] -group_path_count $path_count \
+    -endpoint_path_count 1 -sort_by_slack] { path_record $path_end }]
+  foreach record [lrange $records 0 [expr {$path_count - 1}]] {
+    lassign $record slack endpoint startpoint names
+    dict lappend lines $check.lane [join [list $check lane [format %.2f $slack] $endpoint $startpoint [join [lane_pins $names] ,]] \t]
   }
-  set found 0
-  foreach path_end [find_timing_paths -path_delay $side -through [get_pins u_lane*/*] -group_path_count $path_count \
-    -endpoint_path_count 1 -sort_by_slack] {
-    puts $paths [join [list $check lane [format %.2f [get_property $path_end slack]] [get_full_name [get_property $path_end endpoint]] \
-      [get_full_name [get_property $path_end startpoint]] [join [lane_pins $path_end] ,]] \t]
-    if {[incr found] == $path_count} {
-      break
-    }
+}
+
+proc outside_lanes {pins} {
+  return [lmap pin $pins { expr {[lane_of [get_full_name $pin]] eq "" ? $pin : [continue]} }]
+}
+set top_starts [concat [all_inputs] [outside_lanes [all_registers -clock_pins]]]
+set top_ends [concat [all_outputs] [outside_lanes [all_registers -data_pins]]]
+foreach side {max min} {
+  if {[llength [find_timing_paths -path_delay $side -from $top_starts -through [get_pins u_lane*/*] -to $top_ends \
+    -group_path_count 1]] > 0} {
+    error "a path between the top's own ends passes a lane, which the search of the top's paths cannot tell apart"
+  }
+}
+foreach {side check} {max setup min hold} {
+  foreach path_end [lrange [find_timing_paths -path_delay $side -from $top_starts -to $top_ends -group_path_count $path_count \
+    -endpoint_path_count 1 -sort_by_slack] 0 [expr {$path_count - 1}]] {
+    dict lappend lines $check.top [join [list $check top [format %.2f [get_property $path_end slack]] \
+      [get_full_name [get_property $path_end endpoint]] [get_full_name [get_property $path_end startpoint]] -] \t]
+  }
+}
+
+set paths [open $prefix.paths w]
+foreach key {setup.top setup.lane hold.top hold.lane} {
+  if {[dict exists $lines $key]} {
+    puts $paths [join [dict get $lines $key] \n]
   }
 }
 close $paths
