@@ -21,10 +21,12 @@ def main():
         text = source.read()
     instances = list(INSTANCE.finditer(text))
 
-    # the register, named after the RTL with the synthesis suffix after a dollar sign
+    # the register, named after the RTL with the synthesis suffix after a dollar sign; a
+    # tie cell of its set or reset pin can carry the same name with a number appended
     flops = [match for match in instances
-             if match.group(2).lstrip("\\") == arguments.register
-             or match.group(2).lstrip("\\").startswith(arguments.register + "$")]
+             if (match.group(2).lstrip("\\") == arguments.register
+                 or match.group(2).lstrip("\\").startswith(arguments.register + "$"))
+             and "D" in dict(CONNECTION.findall(match.group(3)))]
     if len(flops) != 1:
         print(f"{len(flops)} registers named {arguments.register} in {arguments.netlist}")
         return 1
