@@ -16,16 +16,34 @@ if {$level eq "pme_lane"} {
 }
 
 # the top reads each lane by its view of the same corner
-set libs [concat [kit_libs $kit] $macro_libs]
-if {$level eq "pme_cluster"} {
-  set libs [lmap lib $libs { string map [list _slow.lib _$corner.lib] $lib }]
+proc corner_libs {level corner} {
+  set kit [dict get {slow SS typical TT fast FF} $corner]
+  set libs [concat [kit_libs $kit] $::macro_libs]
+  if {$level eq "pme_cluster"} {
+    set libs [lmap lib $libs { string map [list _slow.lib _$corner.lib] $lib }]
+  }
+  return $libs
 }
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
-foreach lib $libs {
-  read_liberty $lib
+
+# a mode's constraints serve every corner, so their port budgets take the register nearest
+# the mean clock arrival at all three, which needs the three corners in one session; a
+# timing view is written with its own corner alone
+set mode_corners {slow typical fast}
+if {[info exists ::env(HANDOFF_MODE)]} {
+  define_corners {*}$mode_corners
+  foreach mode_corner $mode_corners {
+    foreach lib [corner_libs $level $mode_corner] {
+      read_liberty -corner $mode_corner $lib
+    }
+  }
+} else {
+  foreach lib [corner_libs $level $corner] {
+    read_liberty $lib
+  }
 }
 # the top's last stage is its ECO on the routed database; HANDOFF_DATABASE names another,
 # such as version 2's
@@ -40,18 +58,36 @@ set ::clock_tree_built 1
 # that the port budgets count from the same clock arrival; the router's extraction reached
 # the timer only through a written SPEF, which left the views with ideal wires
 set signoff_dir [expr {[info exists ::env(HANDOFF_SIGNOFF)] ? $::env(HANDOFF_SIGNOFF) : "build/signoff/$level"}]
-set spef [expr {[info exists ::env(HANDOFF_SPEF)] ? $::env(HANDOFF_SPEF) : "$signoff_dir/parasitics/$kit.spef"}]
-if {![file readable $spef]} {
-  error "handoff: $spef does not exist, run the sign-off first"
+proc corner_spef {signoff_dir kit} {
+  set spef [expr {[info exists ::env(HANDOFF_SPEF)] ? $::env(HANDOFF_SPEF) : "$signoff_dir/parasitics/$kit.spef"}]
+  if {![file readable $spef]} {
+    error "handoff: $spef does not exist, run the sign-off first"
+  }
+  return $spef
 }
-read_spef $spef
+if {[info exists ::env(HANDOFF_MODE)]} {
+  foreach mode_corner $mode_corners {
+    read_spef -corner $mode_corner [corner_spef $signoff_dir [dict get {slow SS typical TT fast FF} $mode_corner]]
+  }
+} else {
+  read_spef [corner_spef $signoff_dir $kit]
+}
 
-# constraints of one mode, with every value resolved; each port's reference register is
-# picked at SS by sign-off's rule, and the file serves the other corners with it. Where
-# registers share the mean arrival, sign-off's timer may pick another of them.
+# constraints of one mode, with every value resolved; sign-off picks each corner's own
+# reference register, so the file's register can sit a little off the mean at each corner
 if {[info exists ::env(HANDOFF_MODE)]} {
   load_constraints $sdc_file $::env(HANDOFF_MODE)
-  write_sdc -no_timestamp $out_dir/${level}_$::env(HANDOFF_MODE).sdc
+  set path $out_dir/${level}_$::env(HANDOFF_MODE).sdc
+  write_sdc -no_timestamp $path
+
+  # with several corners loaded the driving cell is written with the slow corner's library,
+  # which a session of another corner does not have, so the cell is left to each corner
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set file [open $path w]
+  puts -nonewline $file [regsub -all {(set_driving_cell) -library \S+ } $text {\1 }]
+  close $file
   exit
 }
 
