@@ -106,3 +106,10 @@ v2-directed-netlists: $(V2_SRC)/patched $(CHECK_DIR)/kit_flavours.v
 	$(call check_passed,$(CHECK_DIR)/v2/directed_v2_netlist.log,BENCH_PASS)
 
 .PHONY: ci-lock-v2 v2-directed-base v2-directed-netlists
+
+# the top's proof on version 2's final netlist against version 2's RTL
+top-equivalence-v2:
+	$(MAKE) --no-print-directory top-equivalence CHECK_TOP_DIR=$(V2_DIR) CHECK_DIR=build/checks_v2 \
+		TOP_EQUIVALENCE_NETLIST=$(V2_DIR)/eco.v TOP_JSON=designs/pme_cluster_v2.json
+
+.PHONY: top-equivalence-v2
