@@ -271,8 +271,15 @@ egress carries two records a beat. Payload whose patterns end inside most
 tuples is bound by its records before its steps: the ``midtuple`` case makes a
 record for every 3.13 bytes and scans 6.45 bytes a cycle, beside the bound of
 6.26 that two records a cycle set. The verdict engine should expect that
-rate for such payload. The measured figures are given in the specification,
-Throughput.
+rate for such payload.
+
+With a retry on every step the line rate holds only while the flows keep
+every lane fed. With each packet's flow drawn at random, ingress took 6.730 to
+6.942 bytes a cycle of a paced offer at 6.94 and ended up to 2,577 cycles
+behind it, because ingress keeps arrival order and waits whenever the next
+packet's lane has a full payload buffer. The chip should not rely on a retry
+on every step at line rate with flows in random order. The measured figures
+are given in the specification, Throughput.
 
 Scan
 ----
@@ -635,7 +642,7 @@ written SDC files of both levels to the routed databases and to sign-off
      - ``pme_cluster.gds``
      - ``make top-gds``, the routed ECO database streamed with the kit's
        cells and the lanes' layout merged, copied by ``make handoff``
-     - sign-off DRC and LVS on route 13, the DRC on 242 of the 1,209 windows
+     - sign-off DRC and LVS on route 14, the DRC on 242 of the 1,209 windows
    * - LEF abstract
      - ``pme_cluster.lef``
      - ``write_abstract_lef`` in the slow session, with its pins as written
@@ -661,7 +668,7 @@ written SDC files of both levels to the routed databases and to sign-off
    * - netlist
      - ``pme_cluster.v``
      - ``build/pme_cluster/eco.v``, copied
-     - sign-off equivalence on route 13, and ``make clamp-check``,
+     - sign-off equivalence on route 14, and ``make clamp-check``,
        ``make power-cycle`` and ``make scan-shift``
    * - SPEF
      - ``pme_cluster_slow.spef``, ``pme_cluster_typical.spef``,
@@ -673,8 +680,9 @@ written SDC files of both levels to the routed databases and to sign-off
    * - SDC
      - ``pme_cluster_func.sdc``, ``pme_cluster_lanes_off.sdc``,
        ``pme_cluster_shift.sdc``
-     - ``write_sdc`` in a session of each mode on sign-off's SS parasitics,
-       from ``constraints/pme_cluster.sdc`` with every value resolved
+     - ``write_sdc`` in a session of each mode that holds SS, TT and FF with
+       sign-off's parasitics of each, from ``constraints/pme_cluster.sdc``
+       with every value resolved
      - ``make sdc-check``, each file on the final netlist with sign-off's
        SPEF at SS and FF against sign-off's figures of its mode (below)
    * - UPF
@@ -692,14 +700,15 @@ written SDC files of both levels to the routed databases and to sign-off
      - ``make ir-check``
      - ``make ir-check`` against each level's share
 
-The figures below come from the views, databases, netlists, parasitics and
-sign-off reports of the ``make signoff`` run of commit ``b5a458e`` (route 13)
-from an empty build folder, with ``make handoff`` and ``make view-checks`` run
-on that build at commit ``3c9df7d``. The same checks on the release's build
-(commit ``36bb4d9``, checks at ``0ecf6ae``) gave every figure of these tables
-again. The views of
-Release 1.0, written before the changes described here, fail the Liberty, SDC
-and LEF checks.
+The Liberty tables below come from the views, databases, netlists, parasitics
+and sign-off reports of the ``make signoff`` run of commit ``b5a458e`` (route
+13), with ``make handoff`` and ``make view-checks`` run on that build at
+commit ``3c9df7d``. On route 14 (``runs/signoff_route_14.rst``) the four view
+checks passed again on both versions, every port group of the three models
+at most 0.1 ps optimistic on the base and 0.4 ps on version 2, and the stated
+clock insertion within 4.1 ps of sign-off's mean, but the tables were not written out again here. The SDC
+table is of route 14. The views of Release 1.0, written before the changes
+described here, fail the Liberty, SDC and LEF checks.
 
 Liberty models
 ~~~~~~~~~~~~~~
@@ -986,16 +995,18 @@ Written SDC
 ~~~~~~~~~~~
 
 ``make sdc-check`` times each written file on sign-off's netlist and SPEF at
-SS and FF. Each file names the reference register that its session picks at
-SS by the rule that sign-off uses, and must give sign-off's figure within
-1 ps there. Several registers share the mean arrival within a fraction of a
-picosecond, and the two timers can pick different ones: on route 13 the
-files count ``clk_core`` from ``u_ingress.beat_data_q[2][46]`` and ``tck``
-from ``u_tap.state_q[2]``, where sign-off counts from
-``g_buffer[0].u_payload_buffer.next_q[2][0]`` and ``u_tap.dr_shift_q[18]``. At FF sign-off takes its own
-reference register, and the file must give its figure within 5 ps.
+SS and FF. A file serves every corner, while sign-off picks the reference
+register of each port budget at each corner alone, as the register nearest
+the mean clock arrival there. The file is therefore written in a session that
+holds SS, TT and FF with each corner's parasitics, in which the same rule
+picks the register nearest the mean at all three. The file must give
+sign-off's figure within 1 ps at SS and within 5 ps at FF. Written from SS
+alone, version 2's func and lanes_off files gave 5.2 ps less setup slack than
+sign-off at FF, because the register nearest the SS mean lay off the FF mean.
+The figures below are those of ``runs/signoff_route_14.rst``; version 2's
+files are within 0.2 ps of its sign-off at both corners.
 
-.. list-table:: Worst slack (ps) of each written file, and sign-off's
+.. list-table:: Worst slack (ps) of each written file, and sign-off's, route 14
    :header-rows: 1
 
    * - file
@@ -1006,40 +1017,40 @@ reference register, and the file must give its figure within 5 ps.
      - sign-off hold
    * - ``pme_cluster_func.sdc``
      - SS
-     - 84.4
-     - 84.5
-     - 38.3
-     - 38.4
+     - 142.7
+     - 142.7
+     - 48.9
+     - 48.9
    * - ``pme_cluster_func.sdc``
      - FF
-     - 286.5
-     - 285.2
-     - 9.6
-     - 9.6
+     - 320.0
+     - 319.7
+     - 15.8
+     - 15.8
    * - ``pme_cluster_lanes_off.sdc``
      - SS
-     - 84.4
-     - 84.5
-     - 38.3
-     - 38.4
+     - 142.7
+     - 142.7
+     - 48.9
+     - 48.9
    * - ``pme_cluster_lanes_off.sdc``
      - FF
-     - 286.5
-     - 285.2
-     - 9.6
-     - 9.6
+     - 320.0
+     - 319.7
+     - 15.8
+     - 15.8
    * - ``pme_cluster_shift.sdc``
      - SS
-     - 888.2
-     - 888.2
-     - 38.3
-     - 38.4
+     - 833.1
+     - 833.1
+     - 48.9
+     - 48.9
    * - ``pme_cluster_shift.sdc``
      - FF
-     - 997.7
-     - 997.7
-     - 9.6
-     - 9.6
+     - 969.9
+     - 969.9
+     - 15.8
+     - 15.8
    * - ``pme_lane_func.sdc``
      - SS
      - 70.9
@@ -1048,21 +1059,21 @@ reference register, and the file must give its figure within 5 ps.
      - 35.4
    * - ``pme_lane_func.sdc``
      - FF
-     - 363.8
+     - 364.4
      - 364.2
-     - 10.6
+     - 10.9
      - 11.1
    * - ``pme_lane_shift.sdc``
      - SS
-     - 4623.4
+     - 4623.3
      - 4623.4
      - 35.4
      - 35.4
    * - ``pme_lane_shift.sdc``
      - FF
-     - 4808.3
+     - 4808.9
      - 4808.7
-     - 10.6
+     - 10.9
      - 11.1
 
 The files of Release 1.0 were written without parasitics, so their
@@ -1157,10 +1168,11 @@ takes the new abstract.
 Open items and limits
 ---------------------
 
-Nothing is open at sign-off. The items below are limits that a chip team
-should know, each with its figure from the ``make signoff`` run of commit
-``36bb4d9``, which gave the same figures as the first run of these layouts at
-``b5a458e``.
+The block is not signed off. Sign-off's size check fails at the top, whose
+own cells exceed the specification's 16,000 about fourfold, and line rate
+with flows in random order is missed with a retry on every step. Every other
+check of the sign-off command passes at both levels and at version 2. The
+figures below come from the runs recorded in ``runs/signoff_route_14.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -1173,19 +1185,23 @@ should know, each with its figure from the ``make signoff`` run of commit
      - below the line rate of 6.94; line rate holds while records stay at or
        below one per 6.94 bytes
    * - top's own cells
-     - 61,368 at synthesis, 72,451 after routing (1,746 spare cells included)
-     - planned 62,000, within the sign-off limit of 96,000
+     - 63,306 at synthesis (63,245 counted by sign-off), 75,260 after routing
+       (1,742 spare cells included)
+     - missed: the specification plans 16,000 and sign-off allows 48,000; the
+       spine is 16.7 um taller than its macros need (5,082 um2, 4.4% of the
+       die)
+   * - line rate with flows in random order and a retry on every step
+     - ingress 6.730 to 6.942 bytes a cycle of an offer at 6.94, five of eight
+       seeds below it
+     - missed (Throughput and record density)
    * - mutants of the cluster bench that survive
      - 3 of 30: one proved equal to the RTL (``make version-select-proof``),
        two argued equivalent at the ports or within the specification
      - at least 85% caught (met)
    * - the top's final netlist against its RTL
-     - sign-off's RTL check leaves 44 of 51,485 points (the report merge's
-       ``top_entry_q``) to 20,000 random cycles; ``make top-equivalence``
-       proves every output and every lane and SRAM pin equal from the resets
-     - the proof holds scan off and takes an unknown value of the RTL as any
-       value; a gate fault in front of ``top_entry_q[0]`` ends with no answer
-       at its budget (README, Known limits)
+     - sign-off's RTL check proves all 149 outputs and 16,485 registers' next
+       states equal with scan off; scan outputs are not compared
+     - scan is covered by the shift run of ``make own-checks``
    * - mutants of the lane bench that survive
      - 2 of 30 and 1 of 20 in the control draw
      - at least 85% caught (met); none can change what the lane returns

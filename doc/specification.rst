@@ -858,9 +858,11 @@ models, by the sign-off run of commit ``044d1ce``.
      - ``lane_config``
      - 0.52
 
-Both goals are met. With ``NUM_CONTEXTS`` set to 12 the ``workload`` and
-``retry`` cases give 15.08 and 7.82, the same as with 6, because they bind 24
-flows and the flow table deals them six to a lane.
+Both goals are met on these rounds. With flows in random order the line rate
+is missed with a retry on every step (Flows in random order, below). With
+``NUM_CONTEXTS`` set to 12 the ``workload`` and ``retry`` cases give 15.08 and
+7.82, the same as with 6, because they bind 24 flows and the flow table deals
+them six to a lane.
 
 ``make loss-table`` runs the testbench with a loss monitor bound into the
 top and every lane (``tb/pme_loss_monitor.sv``), which the sign-off bench
@@ -932,6 +934,51 @@ records a cycle bound the scan at 6.26 bytes a cycle, and the case measures
 it. One lane alone is bound by its steps at one a cycle and 2.99 bytes a
 step. Line rate holds while the cluster's records stay at or below one per
 6.94 bytes, the rate that the report buffers sustain.
+
+Flows in random order
+~~~~~~~~~~~~~~~~~~~~~
+
+The requirement that a retry on every step still covers the line rate is not
+met when each packet's flow is drawn at random. ``make rate-random`` runs 24
+generated cases on the RTL, each with 24 flows bound one to a context and
+2,000 packets, and fails while a paced case with a retry on every step takes
+less than 6.94 bytes a cycle (``runs/line_rate_random.rst``, run on the RTL of
+commit ``a580f93``). In the paced cases a packet is offered whenever the bytes
+offered before it are at most 6.94 times the cycles elapsed, and
+``m_axis_tready`` is held high.
+
+.. list-table:: Flows in random order, 24 flows, 2,000 packets
+   :header-rows: 1
+
+   * - traffic
+     - seeds
+     - measured, bytes a cycle
+   * - paced at 6.94, 64 to 512 bytes, a retry on every step
+     - 8
+     - ingress 6.730 to 6.942, five seeds below 6.94, up to 2,577 cycles
+       behind the offer at the end
+   * - paced at 6.94, 1,500 bytes, no retries
+     - 4
+     - ingress 6.929 to 6.942, two seeds below 6.94
+   * - full rate, 64 to 512 bytes, no retries
+     - 4
+     - scanned 12.45 to 12.89
+   * - full rate, 64 to 512 bytes, a retry on every step
+     - 4
+     - scanned 6.69 to 6.95
+   * - full rate, 1,500 bytes, no retries
+     - 3
+     - scanned 7.26 to 7.64, against 14.74 with the flows in turn
+
+Ingress hands beats to the lanes in arrival order, so once the lane of the
+next packet has no free chunk in its payload buffer every lane's traffic
+waits, and the other lanes finish their packets and run dry. A random order
+sends runs of packets to one lane, whose 4,096-byte buffer then holds packets
+of only a few flows. With a retry on every step a lane needs four flows with
+data to fill its slots, so a buffer that holds two or three flows scans at 1.0
+or 1.5 bytes a cycle while it blocks the others. In a full-rate run with a
+retry on every step the loss monitor found ingress waiting on a full payload
+buffer in 31,248 of 53,879 cycles.
 
 Latency
 -------
@@ -1194,23 +1241,22 @@ rest of the TAP.
 ``pwr_iso_en`` is held low through scan test, so the clamps pass the lanes'
 chains.
 
-.. list-table:: Chains of route 13
+.. list-table:: Chains of route 14
    :header-rows: 1
 
    * - chains
      - flops
    * - top, 0 to 3
-     - 4,090, 4,090, 4,090, 4,091
+     - 4,090, 4,091, 4,090, 4,091 (version 2: 4,090, 4,091, 4,091, 4,091)
    * - each lane, 4 + 4 x lane + k for k = 0 to 3
      - 1,473, 1,474, 1,473, 1,474
 
 A lane's chain enters from the top's ``scan_in`` pin and leaves through its
 clamp to ``scan_out``, so its length is that of the lane's own part. A scan
 shift simulation of the final netlists passes a pattern through all twenty
-chains (``runs/make_signoff_3.rst``). The lengths move with
-the flop count. Route 13 has one top flop fewer than route 12, because
-synthesis no longer keeps ``u_ingress.ctx_q[3]``; sign-off's equivalence and
-RTL checks pass on that netlist. The spare flops are on no chain.
+chains (``runs/signoff_route_14.rst``). The lengths move with the flop
+count, which the port mends of route 14 raised by one and version 2's flag by
+one more. The spare flops are on no chain.
 
 Spare cells
 -----------
@@ -1488,7 +1534,8 @@ smaller. Any top below about 51,000 cells would have that die.
      - 16 / 6.94 = 2.3 by the steps, 15.08 / 6.94 = 2.17 measured
    * - throughput with a retry on every step
      - 6.94 bytes a cycle
-     - 8 / 6.94 = 1.15
+     - 8 / 6.94 = 1.15 by the steps, 7.82 / 6.94 = 1.13 measured with flows in
+       turn; missed with flows in random order, down to 6.730
    * - cycle 1 of the step
      - 1,078 ps
      - about 400 ps (estimate, typical macro view)
@@ -1503,7 +1550,7 @@ smaller. Any top below about 51,000 cells would have that die.
      - 48,000 / 63,306 = 0.76, missed
    * - SLVT share
      - at most 28% of cells
-     - 0.14% in the routed lane, 2.28% in the routed top (route 13)
+     - 0.14% in the routed lane, 0.06% in the routed top (route 14)
    * - channel between lane columns
      - at most 12 um
      - 5.724 um as placed
@@ -1630,10 +1677,9 @@ bit 8 0 at cycle 3428, expected 1``. CI shows that failure on the base RTL
 (``make v2-directed-base``), and ``make v2-directed-netlists`` shows it on the
 base's netlist and the pass on version 2's.
 
-The bench of version 2's sign-off configuration, as CI runs it (``make
-ci-lock-v2`` on the sources of commit ``f25b61d``), passes in all twelve runs. The runs that
-send STATUS_READ commands check bit 8 as follows, and the other seven send
-none.
+The bench of version 2's sign-off configuration passes in all twelve runs
+(``runs/signoff_route_14.rst``). The runs that send STATUS_READ commands check
+bit 8 as follows, and the other six send none.
 
 .. list-table:: STATUS_READ records checked by the egress monitor
    :header-rows: 1
@@ -1668,6 +1714,11 @@ none.
      - 0
      - 1
      - 0
+   * - ``iso_violation`` with ``reset_egress``
+     - 4
+     - 0
+     - 0
+     - 4
 
 Layout and sign-off
 ~~~~~~~~~~~~~~~~~~~

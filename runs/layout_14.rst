@@ -66,3 +66,6 @@ Not run on these layouts: the top's and version 2's whole sign-off runs, the pro
 own checks of either top, the hand-off views and their checks. A whole run of the top
 was started and stopped before its end, so ``runs/signoff.csv`` holds the lane's
 figures of this build and the tops' of release 1.2 and of ``a5be33c``.
+
+The whole runs of all three, the own checks and the hand-off views were made
+on a later build of the same inputs (``runs/signoff_route_14.rst``).
