@@ -155,6 +155,24 @@ Line rate
 ``runs/line_rate_random.rst``: five of the eight paced seeds with a retry on
 every step take less than 6.94 bytes a cycle.
 
+Fresh clone
+-----------
+
+``make signoff`` in a fresh clone of commit ``7c57136``, with an empty build
+folder and an empty environment but for the tool paths, took 114 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS pme_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN pme_cluster (not signed off): 28 passed; open: size; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF OPEN pme_cluster_v2 (not signed off): 28 passed; open: size; not applicable: frozen, antenna, rebuilt, faults, record
+   15 passed, 0 failed
+   15 passed, 0 failed
+
+Its ``runs/signoff.csv`` equals the one of the development build in every
+figure (top setup +142.7 ps and hold +15.8 ps, version 2 +100.3 and +13.7 ps).
+``make handoff`` and ``make view-checks`` were not run on that build.
+
 Not run
 -------
 
