@@ -1210,8 +1210,9 @@ figures below come from the runs recorded in ``runs/signoff_route_14.rst``.
      - typical-only views, derated by 10% at every corner
      - every figure through an SRAM is an estimate
    * - DRC
-     - 242 of the top's 1,209 windows and 42 of the lane's 210 in sign-off,
-       320 and 79 with the seeded draws
+     - 242 of the top's 1,209 windows and 42 of the lane's 210 in sign-off;
+       no seeded draw on the present top layout; the lane's layout is
+       release 1.2's, where seeded draws checked 79 of its windows
      - a sample (``runs/drc_draws.rst``)
    * - hand-off Liberty
      - checked in OpenSTA against the netlist with sign-off's SPEF, not in a

@@ -129,3 +129,19 @@ been checked. The
 seed draws ran on the main build, whose DEF and GDS files at ``b5a458e`` are
 those of the ``make signoff`` run (same instance digests, and the lane's DEF
 differs from ``c20db18``'s only in the 246 vias).
+
+The present lane layout
+-----------------------
+
+No seeded draw ran on the layouts of route 14 (``runs/signoff_route_14.rst``).
+The lane's inputs did not change after ``b5a458e``: its RTL, constraints,
+synthesis script and layout stages are the same files. To confirm that its
+layout is the one drawn above, the lane was built to its routed DEF from the
+committed files of ``91bbe01`` and of ``b5a458e``, each in an empty build
+folder of this machine at four threads. The two ``build/pme_lane/final.def``
+files are the same bytes, SHA-256
+``e9a675b91281f83c8f05787d46fa0cfba7b371f01760272236a72693caced189``, and
+their instance digest is the lane's line of ``runs/base_1_2.digest`` (76,715
+instances). So the lane's 79 checked windows are
+those of the present lane; the top's layout changed with route 14 and its
+checked windows are the 242 of sign-off's sample only.
