@@ -24,12 +24,12 @@ CELL_GDS := $(shell echo 'source flow/common/platform.tcl; puts $$cell_gds' | tc
 KLAYOUT_TECH := $(shell echo 'source flow/common/platform.tcl; puts $$klayout_tech' | tclsh)
 
 # a stage's sum file is rewritten only when the content of its inputs changes, so a
-# stage runs again for new content and never for a new date alone
+# stage runs again for new content and never for a new date alone; each shell writes its own
+# temporary file, since the two makes of `make layouts` check the lane's sums at the same time
 define content_sum
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.next || { rm -f $@.next; exit 1; }
-	@echo '$(2)' >> $@.next
-	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "new inputs: $@"; fi
+	@next=$@.next.$$$$; sha256sum $(1) > $$next || { rm -f $$next; exit 1; }; echo '$(2)' >> $$next; \
+	if cmp -s $$next $@; then rm $$next; else mv $$next $@; echo "new inputs: $@"; fi
 endef
 
 # lane partition
