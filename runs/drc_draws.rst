@@ -130,18 +130,128 @@ seed draws ran on the main build, whose DEF and GDS files at ``b5a458e`` are
 those of the ``make signoff`` run (same instance digests, and the lane's DEF
 differs from ``c20db18``'s only in the 246 vias).
 
-The present lane layout
------------------------
+Route 14
+--------
 
-No seeded draw ran on the layouts of route 14 (``runs/signoff_route_14.rst``).
+The draws below ran on a build of route 14 made from an empty build folder
+at commit ``b3f90b3`` (layout inputs of ``362a108``), after ``make
+signoff-all`` on the same build, each with its own ``--out`` and ``-j`` 4 to
+8. The sign-off draws are those of ``make signoff-all``, and
+``scripts/drc_draws.py`` counted them in the order of the table.
+
 The lane's inputs did not change after ``b5a458e``: its RTL, constraints,
-synthesis script and layout stages are the same files. To confirm that its
-layout is the one drawn above, the lane was built to its routed DEF from the
-committed files of ``91bbe01`` and of ``b5a458e``, each in an empty build
-folder of this machine at four threads. The two ``build/pme_lane/final.def``
-files are the same bytes, SHA-256
-``e9a675b91281f83c8f05787d46fa0cfba7b371f01760272236a72693caced189``, and
-their instance digest is the lane's line of ``runs/base_1_2.digest`` (76,715
-instances). So the lane's 79 checked windows are
-those of the present lane; the top's layout changed with route 14 and its
-checked windows are the 242 of sign-off's sample only.
+synthesis script and layout stages are the same files. Its layout was built
+to the routed DEF from the committed files of ``91bbe01`` and of ``b5a458e``,
+each in an empty build folder of this machine at four threads, and the two
+``build/pme_lane/final.def`` files are the same bytes (SHA-256
+``e9a675b91281f83c8f05787d46fa0cfba7b371f01760272236a72693caced189``), with
+the lane's instance digest of ``runs/base_1_2.digest``. The lane drawn here
+is therefore the lane of release 1.2 and of the draws above; seeds 2 and 3
+took the same windows as they did there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - draw
+     - result
+     - windows
+     - not in an earlier draw
+   * - ``pme_lane``
+     - sign-off (no seed), ``make signoff-all``
+     - pass, 0 markers
+     - 42
+     - 42
+   * - ``pme_lane``
+     - seed 2
+     - pass, 0 markers
+     - 42
+     - 20
+   * - ``pme_lane``
+     - seed 3
+     - pass, 0 markers
+     - 42
+     - 17
+   * - ``pme_lane``
+     - seed 4
+     - pass, 0 markers
+     - 42
+     - 12
+   * - ``pme_lane``
+     - seed 5
+     - pass, 0 markers
+     - 42
+     - 7
+   * - ``pme_lane``
+     - seed 6
+     - pass, 0 markers
+     - 42
+     - 5
+   * - ``pme_cluster``
+     - sign-off (no seed), ``make signoff-all``
+     - pass, 0 markers
+     - 242
+     - 242
+   * - ``pme_cluster``
+     - seed 2
+     - pass, 0 markers
+     - 242
+     - 80
+   * - ``pme_cluster``
+     - seed 3
+     - pass, 0 markers
+     - 242
+     - 51
+   * - ``pme_cluster``
+     - seed 4
+     - pass, 0 markers
+     - 242
+     - 33
+   * - ``pme_cluster``
+     - seed 5
+     - pass, 0 markers
+     - 242
+     - 45
+   * - ``pme_cluster``
+     - seed 6
+     - pass, 0 markers
+     - 242
+     - 31
+   * - ``pme_cluster``
+     - seed 7
+     - pass, 0 markers
+     - 242
+     - 28
+
+.. code-block:: text
+
+   signoff/pme_lane: drc pass, 0 markers, 42 windows, 42 not in an earlier draw
+   drc_seed2_lane: drc pass, 0 markers, 42 windows, 20 not in an earlier draw
+   drc_seed3_lane: drc pass, 0 markers, 42 windows, 17 not in an earlier draw
+   drc_seed4_lane: drc pass, 0 markers, 42 windows, 12 not in an earlier draw
+   drc_seed5_lane: drc pass, 0 markers, 42 windows, 7 not in an earlier draw
+   drc_seed6_lane: drc pass, 0 markers, 42 windows, 5 not in an earlier draw
+   103 windows checked in all
+   signoff/pme_cluster: drc pass, 0 markers, 242 windows, 242 not in an earlier draw
+   drc_seed2_top: drc pass, 0 markers, 242 windows, 80 not in an earlier draw
+   drc_seed3_top: drc pass, 0 markers, 242 windows, 51 not in an earlier draw
+   drc_seed4_top: drc pass, 0 markers, 242 windows, 33 not in an earlier draw
+   drc_seed5_top: drc pass, 0 markers, 242 windows, 45 not in an earlier draw
+   drc_seed6_top: drc pass, 0 markers, 242 windows, 31 not in an earlier draw
+   drc_seed7_top: drc pass, 0 markers, 242 windows, 28 not in an earlier draw
+   510 windows checked in all
+
+The top's seed 7 draw, as the sign-off command reported it:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1515 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram_256x128, fakeram_256x64
+           note: the deck ran on 242 of the die's 1209 windows; --seed draws others
+           note: 525320 markers lie in 16 rules that stock blocks break too, and are not judged
+
+So 103 of the lane's 210 windows and 510 of the top's 1,209 have been
+checked on route 14, all clean. The draws favour dense wiring, so each new
+seed adds few windows that no earlier draw took (20, 17, 12, 7 and 5 on the
+lane, 80 down to 28 on the top); the other 107 and 699 windows are
+unchecked. Version 2's layout of route 14 had only its sign-off draw.

@@ -179,3 +179,43 @@ Not run
 No seeded DRC draw ran on these layouts, so DRC rests on sign-off's sample of
 242 of the top's 1,209 windows and 42 of the lane's 210. The sign-off
 command's ``--release`` runs were not made, since neither top is signed off.
+
+Hand-off views and DRC draws of a rebuild
+-----------------------------------------
+
+The machine's build folder was lost, so route 14 was built again from an
+empty folder at commit ``b3f90b3`` (the layout inputs of ``362a108``, four
+threads a stage), and ``make signoff-all`` ran on it at ``-j 8`` with
+``--record``, followed by ``make handoff``, ``make view-checks`` and seeded
+DRC draws (``runs/drc_draws.rst``, Route 14). The verdicts and figures were
+those of the first build: ``--record`` left ``runs/signoff.csv`` unchanged.
+
+.. code-block:: text
+
+   SIGNOFF PASS pme_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN pme_cluster (not signed off): 28 passed; open: size; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF OPEN pme_cluster_v2 (not signed off): 28 passed; open: size; not applicable: frozen, antenna, rebuilt, faults, record
+   15 passed, 0 failed        (own checks of pme_cluster)
+   15 passed, 0 failed        (own checks of pme_cluster_v2)
+   lef: 0 faults              (make view-checks, base)
+   liberty: 0 faults
+   sdc: 0 faults
+   4 passed, 0 failed         (view checks of version 2)
+   5 passed, 0 failed         (view checks of the base, version 2's as the fifth)
+
+The Liberty, clock insertion and SDC tables of ``doc/integration.rst``
+(Hand-off views) are this build's, as are its chains, spare grids and bump
+sites. Every port group of the three base models is pessimistic or at most
+0.1 ps optimistic (``s_axis_*`` inputs, setup at TT), and version 2's at
+most 0.4 ps (``m_axis_tready``, hold at SS). The stated ``clk_core``
+insertion is within 0.1 ps of sign-off's mean arrival on the base and within
+3.9 ps on version 2; that of ``tck`` within 4.1 ps on both.
+
+``make signoff-all`` and ``make handoff`` each ran the lane's route stage
+again without a change to its inputs, ``make signoff-all`` twice at once:
+the two makes that ``make layouts`` runs side by side wrote the lane's stage
+sums through the same temporary file. The lane's sign-off ran on the
+database left by the two routes at once and gave the recorded figures; its
+bytes were not compared. The DEF left by ``make handoff``'s rerun is the
+same bytes as the first build's, and the views were written from it.
+Commit ``18320c5`` gives each shell its own temporary file.
