@@ -219,3 +219,21 @@ database left by the two routes at once and gave the recorded figures; its
 bytes were not compared. The DEF left by ``make handoff``'s rerun is the
 same bytes as the first build's, and the views were written from it.
 Commit ``18320c5`` gives each shell its own temporary file.
+
+``make signoff`` in a fresh clone of ``bb910b3``
+------------------------------------------------
+
+A fresh clone of commit ``bb910b3`` (the stage sums of ``18320c5``) ran
+``make signoff`` from an empty build folder with an empty environment but
+the flow's paths, in 81 minutes. The lane's route stage ran once, and the
+verdicts and ``runs/signoff.csv`` were those of the development build:
+
+.. code-block:: text
+
+   SIGNOFF PASS pme_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN pme_cluster (not signed off): 28 passed; open: size; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF OPEN pme_cluster_v2 (not signed off): 28 passed; open: size; not applicable: frozen, antenna, rebuilt, faults, record
+   15 passed, 0 failed        (own checks of pme_cluster)
+   15 passed, 0 failed        (own checks of pme_cluster_v2)
+
+``make handoff``, ``make view-checks`` and DRC draws were not run on that build.
