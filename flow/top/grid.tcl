@@ -40,6 +40,67 @@ add_pdn_connect -grid buffers -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 
 pdngen
 
+# the last M7 strap lies at the east edge, where its via stacks down to the rails would
+# land M4 pads 11 nm from the M4 port pins (M4.S.2 asks 40), so every stack with a pad
+# on a signal port pin's layer within the clearance of that pin is taken out whole, with
+# the pads pdngen draws for its vias; the rails keep the stacks of the straps further in
+set gap [dbu $port_pin_clearance]
+set keepouts {}
+foreach bterm [[block] getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend keepouts [list [[$box getTechLayer] getName] [expr {[$box xMin] - $gap}] [expr {[$box yMin] - $gap}] \
+        [expr {[$box xMax] + $gap}] [expr {[$box yMax] + $gap}]]
+    }
+  }
+}
+proc box_center {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+# a stack is known by its net and centre; it is near a pin where one of its vias has a
+# pad on the pin's layer within the clearance
+set stacks {}
+foreach net_name $all_nets {
+  foreach swire [[[block] findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} {
+        continue
+      }
+      set via [$sbox getTechVia]
+      if {$via eq "NULL"} {
+        set via [$sbox getBlockVia]
+      }
+      set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      set box [$sbox getBox]
+      foreach keepout $keepouts {
+        lassign $keepout layer x0 y0 x1 y1
+        if {$layer in $layers && [$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+          dict set stacks [list $net_name {*}[box_center $box]] 1
+          break
+        }
+      }
+    }
+  }
+}
+set removed 0
+foreach net_name $all_nets {
+  foreach swire [[[block] findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [$sbox getWireShapeType] ne "DRCFILL"} {
+        continue
+      }
+      if {[dict exists $stacks [list $net_name {*}[box_center [$sbox getBox]]]]} {
+        odb::dbSBox_destroy $sbox
+        incr removed
+      }
+    }
+  }
+}
+puts "grid: [dict size $stacks] via stacks beside port pins taken out, $removed vias and pads"
+
 # the lane grids end short of the lane edges, so each M8 strap of a west lane is carried
 # across the channel to its twin on the east lane, which keeps VDD_LANE in one piece
 set m8 [[ord::get_db_tech] findLayer M8]

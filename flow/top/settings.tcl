@@ -73,6 +73,8 @@ set lane_m7_strap_pitch 10.8
 # V6 cuts 45 nm apart, V8 cuts as the GDS wants them
 set m6_m7_cut_pitch {0.34 0.08}
 set m8_m9_cut_pitch 0.114
+# room between a port pin and the nearest via stack of the grid
+set port_pin_clearance 0.1
 # extraction rules' resistance, which the platform leaves out above M7
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
