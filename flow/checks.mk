@@ -2,7 +2,7 @@ include tools/checks.mk
 
 .PHONY: flat-timing flat-correlation clamp-check upf-check ir-check bump-check target-check xcheck xcheck-lane xcheck-top power-cycle \
 	scan-shift own-checks loss-table spare-check spare-check-faults spare-check-used-faults scan-loss scan-loss-faults \
-	version-metal version-metal-faults \
+	version-metal version-metal-faults end-gaps end-gaps-faults \
 	version-select-proof version-select-proof-faults top-equivalence top-equivalence-faults \
 	top-equivalence-faults-deep rate-random rate-random-faults
 
@@ -473,8 +473,35 @@ TOP_EQUIVALENCE_DEEP_FAULT_PINS ?= A2 B1
 top-equivalence-faults-deep:
 	$(call top_equivalence_fault,$@,$(TOP_EQUIVALENCE_DEEP_FAULT_REGISTER),$(TOP_EQUIVALENCE_DEEP_FAULT_PINS),$(TOP_EQUIVALENCE_DIR)/faults_deep)
 
+# line-end gaps of M4 to M7 (the kit's M4.S.2 to M7.S.2, 40 nm) over the whole of the
+# lane's and the top's layouts, which sign-off's DRC samples by windows; the lane routes
+# up to M6
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+end_gaps = $(KLAYOUT_PYTHON) scripts/end_gaps.py --threads $(THREADS)
+
+end-gaps:
+	$(call check_inputs,$(CHECK_LANE_DIR)/final.gds $(CHECK_TOP_DIR)/final.gds)
+	@mkdir -p $(CHECK_DIR)
+	@{ $(end_gaps) --layers M4,M5,M6 $(CHECK_LANE_DIR)/final.gds; lane=$$?; $(end_gaps) $(CHECK_TOP_DIR)/final.gds; \
+		top=$$?; test $$lane -eq 0 -a $$top -eq 0; } > $(CHECK_DIR)/end_gaps.log 2>&1; status=$$?; \
+		grep -E "^(GAP|FAIL|PASS)|gaps on" $(CHECK_DIR)/end_gaps.log; \
+		test $$status -eq 0 || { echo "FAIL end-gaps: see $(CHECK_DIR)/end_gaps.log"; exit 1; }
+
+# the same check on a copy of the lane with gaps planted beside real wire ends: it must
+# name each short one at its place, and neither the legal one nor any other
+end-gaps-faults:
+	$(call check_inputs,$(CHECK_LANE_DIR)/final.gds)
+	@mkdir -p $(CHECK_DIR)/end_gaps
+	$(KLAYOUT_PYTHON) tests/cases/end_gaps_faults/plant_gaps.py --gds $(CHECK_LANE_DIR)/final.gds \
+		--out $(CHECK_DIR)/end_gaps/planted.gds --list $(CHECK_DIR)/end_gaps/planted.txt
+	@if $(KLAYOUT_PYTHON) scripts/end_gaps.py --threads $(THREADS) --layers M4,M5 $(CHECK_DIR)/end_gaps/planted.gds \
+		> $(CHECK_DIR)/end_gaps/planted.log 2>&1; then \
+		echo "FAIL end-gaps-faults: the check passed a layout with planted gaps"; exit 1; fi
+	grep -E "^GAP" $(CHECK_DIR)/end_gaps/planted.log
+	python3 tests/cases/end_gaps_faults/compare.py --list $(CHECK_DIR)/end_gaps/planted.txt --log $(CHECK_DIR)/end_gaps/planted.log
+
 OWN_CHECKS ?= flat-timing flat-correlation clamp-check upf-check ir-check bump-check target-check spare-check spare-check-faults \
-	xcheck power-cycle scan-shift version-metal version-metal-faults loss-table
+	xcheck power-cycle scan-shift version-metal version-metal-faults loss-table end-gaps end-gaps-faults
 
 own-checks:
 	@passed=0; failed=0; \
