@@ -1241,7 +1241,7 @@ rest of the TAP.
 ``pwr_iso_en`` is held low through scan test, so the clamps pass the lanes'
 chains.
 
-.. list-table:: Chains of route 14
+.. list-table:: Chains of route 15
    :header-rows: 1
 
    * - chains
@@ -1254,7 +1254,7 @@ chains.
 A lane's chain enters from the top's ``scan_in`` pin and leaves through its
 clamp to ``scan_out``, so its length is that of the lane's own part. A scan
 shift simulation of the final netlists passes a pattern through all twenty
-chains (``runs/signoff_route_14.rst``). The lengths move with the flop
+chains (``runs/signoff_route_15.rst``). The lengths move with the flop
 count, which the port mends of route 14 raised by one and version 2's flag by
 one more. The spare flops are on no chain.
 
@@ -1550,7 +1550,7 @@ smaller. Any top below about 51,000 cells would have that die.
      - 48,000 / 63,306 = 0.76, missed
    * - SLVT share
      - at most 28% of cells
-     - 0.14% in the routed lane, 0.06% in the routed top (route 14)
+     - 0.14% in the routed lane, 0.58% in the routed top (route 15)
    * - channel between lane columns
      - at most 12 um
      - 5.724 um as placed

@@ -255,3 +255,56 @@ checked on route 14, all clean. The draws favour dense wiring, so each new
 seed adds few windows that no earlier draw took (20, 17, 12, 7 and 5 on the
 lane, 80 down to 28 on the top); the other 107 and 699 windows are
 unchecked. Version 2's layout of route 14 had only its sign-off draw.
+
+Route 15
+--------
+
+Route 15 changes the top's power grid only (``runs/signoff_route_15.rst``);
+the lane is route 14's, so the lane's draws above stand for it. On route 14
+a draw of the top with seed 8 failed on M4.S.2 at (303.50, 135.27), where a
+stack of the grid ended 11 nm from a port pin:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 5645 s
+           fail rule/M4.S.2: 2 of 'Min. horizontal spacing between M4 : 40nm' at (303.50, 135.27) in pme_cluster, (303.49, 135.27) in pme_cluster; stock blocks have none
+
+The draws below ran on route 15, the sign-off draws in ``make signoff-all``
+and the seeded one with its own ``--out`` at ``-j 3``, beside other runs.
+``scripts/drc_draws.py`` counted them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - draw
+     - result
+     - windows
+     - not in an earlier draw
+   * - ``pme_cluster``
+     - sign-off (no seed), ``make signoff-all``
+     - pass, 0 markers
+     - 242
+     - 242
+   * - ``pme_cluster``
+     - seed 8
+     - pass, 0 markers
+     - 242
+     - 81
+   * - ``pme_cluster_v2``
+     - sign-off (no seed), ``make signoff-all``
+     - pass, 0 markers
+     - 242
+     - 242
+
+.. code-block:: text
+
+   build/signoff/pme_cluster: drc pass, 0 markers, 242 windows, 242 not in an earlier draw
+   build/drc_seed8_top: drc pass, 0 markers, 242 windows, 81 not in an earlier draw
+   323 windows checked in all
+
+The base's seed 8 draw on route 15 took the window that holds the first
+place above, and passed. So 323 of the top's 1,209 windows and 242 of
+version 2's have been checked on route 15, all clean; the others are
+unchecked. A seed 8 draw of version 2 had not ended when this was written. ``make end-gaps`` measures the line-end gaps of M4 to M7 over the
+whole of each layout and finds none.

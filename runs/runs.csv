@@ -56,3 +56,6 @@ v2_signoff_route_14,pme_cluster_v2,sign-off open on size,100.3,0.0,0.0,13.7,0,0,
 lane_signoff_route_14_rebuild,pme_lane,signed off,70.9,0.0,0.0,11.1,0,0,4333.8,53.65,signoff_route_14.rst
 top_signoff_route_14_rebuild,pme_cluster,sign-off open on size,142.7,0.0,0.0,15.8,0,0,11694.4,85.60,signoff_route_14.rst
 v2_signoff_route_14_rebuild,pme_cluster_v2,sign-off open on size,100.3,0.0,0.0,13.7,0,0,11531.3,85.46,signoff_route_14.rst
+lane_signoff_route_15,pme_lane,signed off,70.9,0.0,0.0,11.1,0,0,4333.8,53.65,signoff_route_15.rst
+top_signoff_route_15,pme_cluster,sign-off open on size,118.9,0.0,0.0,13.8,0,0,11809.8,85.70,signoff_route_15.rst
+v2_signoff_route_15,pme_cluster_v2,sign-off open on size,99.1,0.0,0.0,8.8,0,0,11605.4,85.52,signoff_route_15.rst
