@@ -173,6 +173,12 @@ window that holds the first of route 14's three places, and passed; no draw
 of route 15 took the other two, which ``make end-gaps`` measures with the
 rest of the layout.
 
+CI
+--
+
+``.ci/run`` with an empty ``HOME`` in a fresh clone of commit ``deb9f9e``
+ended with ``18 passed, 0 failed`` (22 minutes, beside other runs).
+
 Not run
 -------
 
