@@ -270,7 +270,7 @@ stack of the grid ended 11 nm from a port pin:
            fail rule/M4.S.2: 2 of 'Min. horizontal spacing between M4 : 40nm' at (303.50, 135.27) in pme_cluster, (303.49, 135.27) in pme_cluster; stock blocks have none
 
 The draws below ran on route 15, the sign-off draws in ``make signoff-all``
-and the seeded one with its own ``--out`` at ``-j 3``, beside other runs.
+and the seeded ones each with its own ``--out``, beside other runs.
 ``scripts/drc_draws.py`` counted them.
 
 .. list-table::
@@ -296,15 +296,23 @@ and the seeded one with its own ``--out`` at ``-j 3``, beside other runs.
      - pass, 0 markers
      - 242
      - 242
+   * - ``pme_cluster_v2``
+     - seed 8
+     - pass, 0 markers
+     - 242
+     - 76
 
 .. code-block:: text
 
    build/signoff/pme_cluster: drc pass, 0 markers, 242 windows, 242 not in an earlier draw
    build/drc_seed8_top: drc pass, 0 markers, 242 windows, 81 not in an earlier draw
    323 windows checked in all
+   build/signoff/pme_cluster_v2: drc pass, 0 markers, 242 windows, 242 not in an earlier draw
+   build/drc_seed8_v2: drc pass, 0 markers, 242 windows, 76 not in an earlier draw
+   318 windows checked in all
 
 The base's seed 8 draw on route 15 took the window that holds the first
-place above, and passed. So 323 of the top's 1,209 windows and 242 of
-version 2's have been checked on route 15, all clean; the others are
-unchecked. A seed 8 draw of version 2 had not ended when this was written. ``make end-gaps`` measures the line-end gaps of M4 to M7 over the
+place above, and passed, as did version 2's (``-j 8``). So 323 of the top's
+1,209 windows and 318 of version 2's have been checked on route 15, all
+clean; the others are unchecked. ``make end-gaps`` measures the line-end gaps of M4 to M7 over the
 whole of each layout and finds none.

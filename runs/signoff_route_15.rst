@@ -167,9 +167,8 @@ within 0.7 ps of sign-off on the base and 0.4 ps on version 2. The tables of
 DRC
 ---
 
-The sign-off draw of each top and a draw with seed 8 of the base ran on
-route 15 (``runs/drc_draws.rst``, Route 15). The seed 8 draw of the base took the
-window that holds the first of route 14's three places, and passed; no draw
+The sign-off draw and a draw with seed 8 of each top ran on route 15 (``runs/drc_draws.rst``, Route 15). Each seed 8 draw took the window that
+holds the first of route 14's three places, and passed; no draw
 of route 15 took the other two, which ``make end-gaps`` measures with the
 rest of the layout.
 
